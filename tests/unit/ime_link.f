@@ -1,0 +1,4 @@
+rtl/ime_skid.sv
+rtl/ime_host_if.sv
+rtl/ime_sched_if.sv
+tests/unit/ime_link_tb.sv
