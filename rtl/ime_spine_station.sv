@@ -1,0 +1,119 @@
+module ime_spine_station
+  import ime_pkg::*;
+#(
+  parameter int CHANNEL = 0
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      clear,
+
+  input  logic                      bc_in_valid,
+  input  logic [1:0]                bc_in_kind,
+  input  logic [4:0]                bc_in_addr,
+  input  logic [31:0]               bc_in_data,
+  output logic                      bc_out_valid,
+  output logic [1:0]                bc_out_kind,
+  output logic [4:0]                bc_out_addr,
+  output logic [31:0]               bc_out_data,
+
+  input  logic                      lane_in_valid,
+  input  logic [1:0]                lane_in_kind,
+  input  logic [CHAN_W-1:0]         lane_in_chan,
+  input  logic [LINE_W-1:0]         lane_in_line,
+  output logic                      lane_out_valid,
+  output logic [1:0]                lane_out_kind,
+  output logic [CHAN_W-1:0]         lane_out_chan,
+  output logic [LINE_W-1:0]         lane_out_line,
+
+  input  logic                      evt_valid,
+  output logic                      evt_ready,
+  input  logic [1:0]                evt_kind,
+  input  logic [LINE_W-1:0]         evt_line,
+
+  input  logic                      key_pending,
+  input  logic                      flush_done,
+  input  logic                      bist_quiesced,
+  input  logic [3:0]                bist_fail,
+
+  input  logic [CHANNELS-1:0]       key_pending_in,
+  input  logic [CHANNELS-1:0]       flush_done_in,
+  input  logic [CHANNELS-1:0]       quiesced_in,
+  input  logic [CHANNELS-1:0][3:0]  bist_fail_in,
+  output logic [CHANNELS-1:0]       key_pending_out,
+  output logic [CHANNELS-1:0]       flush_done_out,
+  output logic [CHANNELS-1:0]       quiesced_out,
+  output logic [CHANNELS-1:0][3:0]  bist_fail_out
+);
+
+  logic bc_valid_q;
+
+  // broadcast station
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      bc_valid_q <= 1'b0;
+      bc_out_kind <= '0;
+      bc_out_addr <= '0;
+      bc_out_data <= '0;
+    end else begin
+      bc_valid_q <= bc_in_valid;
+      bc_out_kind <= bc_in_kind;
+      bc_out_addr <= bc_in_addr;
+      bc_out_data <= bc_in_data;
+    end
+  end
+
+  assign bc_out_valid = bc_valid_q & rst_n;
+
+  // collection lane, through traffic first
+  assign evt_ready = rst_n & !lane_in_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      lane_out_valid <= 1'b0;
+    end else begin
+      lane_out_valid <= lane_in_valid | evt_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lane_in_valid) begin
+      lane_out_kind <= lane_in_kind;
+      lane_out_chan <= lane_in_chan;
+      lane_out_line <= lane_in_line;
+    end else begin
+      lane_out_kind <= evt_kind;
+      lane_out_chan <= CHAN_W'(CHANNEL);
+      lane_out_line <= evt_line;
+    end
+  end
+
+  // status relay, own channel joins here
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      key_pending_out <= '0;
+      flush_done_out <= '0;
+      quiesced_out <= '0;
+      bist_fail_out <= '0;
+    end else begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (c == CHANNEL) begin
+          key_pending_out[c] <= key_pending;
+          flush_done_out[c] <= flush_done;
+          quiesced_out[c] <= bist_quiesced;
+          bist_fail_out[c] <= bist_fail;
+        end else if (c > CHANNEL) begin
+          key_pending_out[c] <= key_pending_in[c];
+          flush_done_out[c] <= flush_done_in[c];
+          quiesced_out[c] <= quiesced_in[c];
+          bist_fail_out[c] <= bist_fail_in[c];
+        end else begin
+          key_pending_out[c] <= 1'b0;
+          flush_done_out[c] <= 1'b0;
+          quiesced_out[c] <= 1'b0;
+          bist_fail_out[c] <= '0;
+        end
+      end
+    end
+  end
+
+endmodule
