@@ -134,13 +134,32 @@ module ime_xts
     clearing <= clear;
   end
 
+  logic [STAGES-1:0] entry_insert_next;
+
+  assign entry_insert_next = job_take || blk_take ? target : STAGES'(derive_go);
+
   always_ff @(posedge clk) begin
     if (clear) begin
       entry_insert <= '1;
     end else if (!rst_n) begin
       entry_insert <= '0;
     end else begin
-      entry_insert <= job_take || blk_take ? target : STAGES'(derive_go);
+      entry_insert <= entry_insert_next;
+    end
+  end
+
+  // one copy of the insert select for each byte lane, since a single register drove 270 mux inputs
+  logic [15:0] entry_insert_lane [STAGES];
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < STAGES; k++) begin
+      if (clear) begin
+        entry_insert_lane[k] <= '1;
+      end else if (!rst_n) begin
+        entry_insert_lane[k] <= '0;
+      end else begin
+        entry_insert_lane[k] <= {16{entry_insert_next[k]}};
+      end
     end
   end
 
@@ -180,6 +199,13 @@ module ime_xts
 
     logic insert;
     logic carry;
+    logic [127:0] ring_in_state;
+    logic [127:0] ring_in_key;
+
+    for (genvar b = 0; b < 16; b++) begin : g_lane
+      assign ring_in_state[8*b +: 8] = entry_insert_lane[k][b] ? entry_state[8*b +: 8] : ring_state[PREVIOUS][8*b +: 8];
+      assign ring_in_key[8*b +: 8] = entry_insert_lane[k][b] ? entry_key[8*b +: 8] : ring_key[PREVIOUS][8*b +: 8];
+    end
 
     assign done[k] = ring_valid[k] && ring_count[k] == ROUNDS;
     assign insert = entry_insert[k];
@@ -190,8 +216,8 @@ module ime_xts
       .rst_n       (rst_n),
       .clear       (clear),
       .in_valid    ((insert && !clearing) || carry),
-      .in_state    (insert ? entry_state : ring_state[PREVIOUS]),
-      .in_key      (insert ? entry_key : ring_key[PREVIOUS]),
+      .in_state    (ring_in_state),
+      .in_key      (ring_in_key),
       .in_count    (insert ? 4'd0 : ring_count[PREVIOUS]),
       .in_decrypt  (insert ? entry_decrypt : ring_decrypt[PREVIOUS]),
       .in_kind     (insert ? entry_kind : ring_kind[PREVIOUS]),
