@@ -1,0 +1,378 @@
+Floorplan
+=========
+
+The chip is one row. The west block holds the register port, the register
+block, the TAP and the MBIST controller. Eight copies of the hardened
+partition ``ime_channel`` follow it from west to east, channel 0 first, all
+unrotated. Bands above and below the row carry the spine stations, the clock
+trunk and the top's repeaters. Both levels are implemented in the ASAP7 kit
+with rows of 0.27 um and sites of 0.054 um.
+
+Partition outline
+-----------------
+
+The outline is sized for 53% utilization, counted as cells, taps and macros
+over the core, on the routed partition. Until the RTL is frozen it is derived
+from the synthesized area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - standard cells, synthesized
+     - 4,400
+   * - standard cells after 10% growth through scan, tree and repair
+     - 4,840
+   * - ``fakeram_256x128``, 16.72 x 84.0
+     - 1,404
+   * - two ``fakeregfile_128x64``, 8.36 x 33.6
+     - 562
+   * - ``fakeram7_64x28``, 14.63 x 6.0
+     - 88
+   * - taps and end caps, about 1,400 cells
+     - 40
+   * - total
+     - 6,934
+
+The core is 2,592 sites by 344 rows, 139.97 x 92.88 um or 13,000 um2, which
+gives 53% for the total above. At the upper growth of 24% the same core is
+at 58%. The die adds 0.216 um at the sides and 0.27 um at the top and bottom,
+so it is 140.4 x 93.42 um.
+
+The floorplan check fails once placement fills more than 60% of the core,
+which marks a netlist that has outgrown the outline. Kept at 53% with the same
+growth, a netlist of A um2 needs a core of ``(1.10 A + 2,094) / 0.53`` um2 at
+3:2, and the top grows by eight times the change in partition width.
+
+Partition macros
+----------------
+
+Macros are found by their master name, so the instance paths may change.
+Every macro origin lies on a multiple of 2.16 um in y, which is the least
+common multiple of the row height and the M4 pitch of 0.048 um, so the macro
+pins sit on the M4 tracks and the macro edges on row boundaries. In x, each
+macro is moved off the core edge by the least amount that puts its pin
+column on an M5 track, so that every pin gets a via of its own. A macro in
+the east column also keeps its west edge, less the row halo, on a site
+boundary, where the rows beside it end with an end cap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Origin (um)
+     - Orientation
+     - Pins face
+   * - ``fakeram_256x128`` (check-line data)
+     - 0.248, 8.64
+     - MY
+     - east
+   * - ``fakeregfile_128x64`` (staging, high half)
+     - 131.76, 58.32
+     - R0
+     - west
+   * - ``fakeregfile_128x64`` (staging, low half)
+     - 131.76, 21.6
+     - R0
+     - west
+   * - ``fakeram7_64x28`` (tags)
+     - 125.226, 2.16
+     - R0
+     - west
+
+The data macro lies within 0.04 um of the west core edge and 0.51 um of the
+north edge. The east column lies within 0.3 um of the east core edge, with
+the two staging macros stacked from the north and the tag macro in the
+south-east corner. No row piece beside a macro is shorter than 14 um, so
+every row gets taps. Rows are cut 1.08 um (20 sites, 4 rows) around each
+macro. A strip of 5 um along each pin edge is a soft placement blockage,
+which global placement keeps free while later steps can still put cells
+there. The fakeram pins need about 50 ps of hold at every corner, and the
+strip leaves room for the hold buffers close to the pins.
+
+The staging macro's pins are 0.144 um apart, and its M4 supply rails begin
+0.048 um from the pin edge. The router cannot reach the pins past the rail
+ends, and a test partition closed with some 700 violations there. The flow
+therefore reads a run-time copy of the macro's view in which the rails begin
+0.3 um from the pin edge, and the same partition then routed without a
+violation. The rails still cross the macro, so the grid reaches them as
+before, and sign-off must be given the same copy of the view.
+
+Partition pins
+--------------
+
+Signal pins are on M5 at the north and south die edges. Within a field the
+bits ascend from west to east, and the fields follow the order of the port
+list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Span (um)
+     - Ports
+     - Pitch (um)
+   * - north
+     - 26.5 to 115.9
+     - ``host_req_*``, ``host_rsp_*`` (312)
+     - 0.288
+   * - south, west end
+     - 2.3 to 20.3
+     - ``clk``, ``rst_n``, ``chan_id``, ``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out``, ``bc_*``, ``evt_*``, ``key_pending``,
+       ``flush_done``, ``bist_quiesced``, ``bist_fail`` (94)
+     - 0.192
+   * - south
+     - 25.2 to 114.8
+     - ``sched_*`` (311)
+     - 0.288
+
+The clock, reset, test and spine pins share the west end of the south edge
+because the top's south band carries both the clock trunk and the spine.
+Partition c's spine station then sits in the band next to the partition's
+south-west corner, and the row strip under the data macro holds the
+configuration and MBIST port logic beside those pins. The pin spans stop
+short of the macros and their pin strips, so no signal wire has to cross a
+macro.
+
+Partition power grid
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails on the cell rows
+   * - M5
+     - 0.12
+     - 5.4, VDD and VSS 0.192 apart
+     - straps, also over the macros, joined to their M4 supply rails
+   * - M6
+     - 0.288
+     - 5.4, VDD and VSS 0.384 apart
+     - straps to the die edge, which are the partition's supply pins
+
+Signals route on M2 to M6. Nothing of the partition lies above M6, so the
+top's M7 straps can cross it anywhere.
+
+Top outline
+-----------
+
+The partition origins lie on multiples of 0.432 um, the least common multiple
+of the site width and the M5 pitch, so the partition pins fall on the top's
+M5 tracks. The height is the partition's 93.42 um plus two bands of
+6.21 um (23 rows) and the row margins, 106.38 um in all, with 392 rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - x (um)
+   * - west block, from the core edge
+     - 0.216 to 35.216
+   * - channel 0 origin
+     - 43.632
+   * - partition step, 140.4 um and an 8.208 um channel
+     - 148.608
+   * - channel 7, east edge and core edge
+     - 1,224.288
+   * - die width
+     - 1,224.504
+
+The partitions sit at y = 6.48 um. The west block and the channels between
+the partitions have rows of their own. The top's registers are kept in
+place by regions. Those of the register port, register block, TAP, MBIST
+controller, reset synchronizers, scan entry and spine head are held to the
+west block, and those of spine station c to the stretches of both bands that
+run from the channel west of partition c to its east edge. Combinational cells and repeaters are free.
+
+Top pins
+--------
+
+Every host pin of channel c is on the north edge, and every scheduler pin on
+the south edge, directly over the partition pin that it feeds, so each of
+these nets is a straight M5 wire across a band. The channel's pins ascend
+within each field, and so do the top's. The remaining 123 pins are on M4 on
+the west edge, every 0.816 um from y = 3.24 um upwards in this order:
+``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``,
+``reg_clk``, ``reg_rst_n``, the ``csr_*`` port, ``tck`` and the ``tap_*``
+pins. The core clock thus enters in the south band.
+
+Top power grid
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails in the top's rows
+   * - M5, M6
+     - 0.12, 0.288
+     - 5.4
+     - straps in the west block, bands and channels
+   * - M7
+     - 0.544
+     - 5.4, VDD and VSS 2.156 apart
+     - straps over the whole die, joined to the partitions' M6 pins
+   * - M8
+     - 2.0
+     - 6.0, VDD and VSS 1.0 apart
+     - mesh, horizontal, no signals
+   * - M9
+     - 2.0
+     - 6.0, VDD and VSS 1.0 apart
+     - mesh, vertical, no signals, under the bumps
+
+Via arrays between M6 and M7 use a cut pitch of 0.34 x 0.08 um, and those
+between M7 and M8 and between M8 and M9 a pitch of 0.114 um, because the
+default arrays break the via spacing rules above M6. The bumps are 16 um
+pads on a 50 um grid, centred at 25 um plus multiples of 50 um, with VDD and
+VSS alternating in both directions. The die takes 24 columns and 2 rows,
+so each net has 24 bumps.
+
+IR estimate
+-----------
+
+The estimate loads the placed top, models each partition as one sink on its
+supply pins and each top cell as a sink of its own, and feeds each net from
+its bumps. A partition draws 2 W/mm2 over its area less the macros
+(11,062 um2, 22.1 mW) plus its SRAMs (6 + 2 x 3 + 1 = 13 mW), 35.1 mW in all.
+Top cells draw 2 W/mm2 over their own area. M8 and M9 take 8.4e-3 and
+8.9e-3 kohm/um at their minimum widths from the extraction rules, since the
+platform gives them none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Worst drop (mV)
+     - Share of 0.70 V
+   * - VDD
+     - 6.8
+     - 0.97%
+   * - VSS
+     - 7.7
+     - 1.09%
+
+The total is 285 mW, of which the top's own cells draw about 4 mW. The top's
+share of the drop is 1.9% (13.3 mV), so the grid has
+about 40% in hand. The partition's own 0.5% comes on top.
+
+Clock plan
+----------
+
+The core clock enters on the west edge in the south band and runs east in
+that band to a balance point at x = 566 um, midway between the clock pins of
+channel 0 (45.9 um) and channel 7 (1,086.2 um). Each partition's clock pin is
+2.31 um from its west edge on its south edge. A binary trunk in the band
+splits at 268.9 and 863.3 um, again at the midpoints of each pair of
+channels, and ends at the eight pins, so every branch is 520 um long with the
+same layers and repeater spacing. A branch of matched length, layer and
+repeaters runs from the balance point back to the west block. The skew
+budget is 80 ps inside a partition and 100 ps across the hierarchy.
+``reg_clk`` and ``tck`` stay in the west block. The trunk will be built in the
+clock tree stage from buffers placed by hand at the split points, and the
+tree builder then serves only the top's own registers.
+
+Scan
+----
+
+Flops are swapped for the kit's scan flops after the floorplan, DFFHQN to
+SDFH of the same drive and threshold voltage (DFFHQx4 to SDFHx4 with an
+inverter on its output, since the scan flop has only QN). Flops with an
+asynchronous set or reset keep their cells and are not scanned, which covers
+the stored keys, the TAP and the reset synchronizers. Flops on a clock that
+does not shift (``tck``) are not scanned either. The scan enable of every scan
+flop is ``u_scan_clear/scan_shift_en``, which synthesis must keep. It has no
+loads before the swap, so the floorplan holds the net and its driver against
+the removal of dead logic until the swap has connected it.
+
+After a first global placement the chains are stitched by location. In the
+partition the flops are split at the median x into a west and an east chain,
+and each chain runs in a serpentine through bands of 10.8 um from the south
+edge. A chain never ends on a synchronizer. Because SDFH shifts through QN,
+every element inverts the data, and the report of the chains gives the
+polarity of each element and of the chain output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Length
+     - Lockup latches
+   * - partition
+     - 2
+     - half of the partition's scan flops each
+     - none, one clock
+   * - top
+     - 16
+     - a sixteenth of the top's scan flops, then a partition chain
+     - 3 a chain
+
+A top chain is a share of the west block's ``reg_clk`` flops, a lockup
+latch, a share of its ``clk`` flops, a lockup latch on the hop into the
+bands, a share of the band flops in order from west to east, a lockup latch
+at the partition entry and then one partition chain. Chain 2c + k ends in
+chain k of channel c and leaves on ``scan_out[2c + k]``. The lockup latch is
+a DLLx1 on the clock of the flop before it, transparent while that clock is
+low. Shares differ by one flop at most for each clock and area, so the chains
+differ by a few flops, far inside the 2% that is allowed.
+
+Floorplan checks
+----------------
+
+The check reads a placed database and the flow settings of its level, and
+fails on any of the following. On a database from before legalization the
+keep-outs and taps are judged on the rows alone. The length of a partition
+chain is given to the check of the top, since the abstract does not show it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Partition
+     - Top
+   * - die size
+     - 140 x 93 um within 3%
+     - 1,230 x 105 um within 3%
+   * - utilization
+     - 40 to 60% after placement
+     - 75 to 90%
+   * - macros
+     - count, master, orientation, fixed, corner or edge, pins on the M4 and
+       M5 tracks, soft blockage along each pin edge
+     - eight partitions, R0, fixed, bands of at least 5.9 um, channels of at
+       least 8 um, west block of at least 35 um
+   * - keep-outs
+     - no row within the halo of a macro, and no legalized cell
+     - the same around each partition
+   * - pins
+     - sides, ascending bits, signal layers up to M6, supply pins on M6
+     - sides, host and scheduler pins over their partition, ascending bits,
+       layers up to M7
+   * - routing layers
+     - M2 to M6 in the settings, grid up to M6
+     - M2 to M7 in the settings, grid with M7, M8 and M9
+   * - taps
+     - each well of every row within 30 um of a tap
+     - the same
+   * - scan
+     - enable net, every shift-clock flop swapped and on one chain, two
+       chains from port to port, equal lengths
+     - the same for 16 chains through the partitions, lockup latches at each
+       clock change, band entry and partition entry, lengths within 2%
+       counting the partition chain

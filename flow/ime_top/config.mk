@@ -1,0 +1,60 @@
+export PLATFORM = asap7
+export DESIGN_NAME = ime_top
+export DESIGN_NICKNAME = ime_top
+export CORNER = WC
+
+TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(TOP_FLOW)/../..)
+CHANNEL_FLOW := $(abspath $(TOP_FLOW)/../ime_channel)
+
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/ime_top/flow.sdc
+
+# hardened partition, placed as a macro from its abstract
+export CHANNEL_LEF ?= $(PROJECT_ROOT)/build/ime_channel/abstract/ime_channel.lef
+export CHANNEL_LIB ?=
+export ADDITIONAL_LEFS = $(CHANNEL_LEF)
+export ADDITIONAL_LIBS = $(CHANNEL_LIB)
+
+# floorplan
+export DIE_AREA = 0 0 1224.504 106.38
+export CORE_AREA = 0.216 0.27 1224.288 106.11
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
+export PRE_FLOORPLAN_TCL = $(CHANNEL_FLOW)/keep_scan_enable.tcl
+export SCAN_SWAP_TCL = $(CHANNEL_FLOW)/scan_swap.tcl
+export WEST_BLOCK_WIDTH = 35.0
+export PARTITION_GAP = 8.0
+export PARTITION_Y = 6.48
+export PARTITION_STEP = 0.432
+export PIN_LAYER_NS = M5
+export PIN_LAYER_WEST = M4
+export WEST_BLOCK_PREFIXES = u_regs. u_csr_if. u_tap. u_mbist. u_scan_clear. u_core_reset_sync. u_reg_reset_sync. u_spine.
+export STATION_PREFIX = u_spine.gen_station[%d].
+
+# macro placement
+export MACRO_PLACE_HALO = 1.08 1.08
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# taps
+export TAPCELL_TCL = $(CHANNEL_FLOW)/tapcell.tcl
+export TAP_DISTANCE = 25
+
+# power grid
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+
+# scan
+export SCAN_CHAINS = 16
+export SCAN_CLOCKS = clk reg_clk
+export PARTITION_CHAINS = 2
+export SCAN_ENABLE_NET = u_scan_clear/scan_shift_en
+export SCAN_BAND = 10.8
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
