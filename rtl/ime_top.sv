@@ -252,7 +252,7 @@ module ime_top
   for (genvar c = 0; c < CHANNELS; c++) begin : gen_channel
     ime_channel u_channel (
       .clk             (clk),
-      .rst_n           (core_rst_sync_n),
+      .rst_n           (rst_n),
       .chan_id         (CHAN_W'(c)),
       .test_mode       (test_mode),
       .scan_en         (scan_en),
