@@ -7,7 +7,7 @@ module ime_aes_round (
   input  logic [127:0] in_state,
   input  logic [127:0] in_key,
   input  logic [3:0]   in_count,
-  input  logic         in_decrypt,
+  input  logic [15:0]  in_decrypt,
   input  logic [1:0]   in_kind,
   input  logic [3:0]   in_tag,
 
@@ -18,7 +18,7 @@ module ime_aes_round (
   output logic [127:0] out_state,
   output logic [127:0] out_key,
   output logic [3:0]   out_count,
-  output logic         out_decrypt,
+  output logic [15:0]  out_decrypt,
   output logic [1:0]   out_kind,
   output logic [3:0]   out_tag
 );
@@ -74,13 +74,15 @@ module ime_aes_round (
   for (genvar n = 0; n < 16; n++) begin : g_state_sbox
     ime_sbox sbox (
       .in_byte  (in_state[8*n +: 8]),
-      .inverse  (in_decrypt),
+      .inverse  (in_decrypt[n]),
       .out_byte (substituted[8*n +: 8])
     );
   end
 
   // the inverse key step needs word 3 of the previous round key
-  assign key_word = in_decrypt ? in_key[127:96] ^ in_key[95:64] : in_key[127:96];
+  for (genvar n = 0; n < 4; n++) begin : g_key_word
+    assign key_word[8*n +: 8] = in_decrypt[12 + n] ? in_key[96 + 8*n +: 8] ^ in_key[64 + 8*n +: 8] : in_key[96 + 8*n +: 8];
+  end
 
   for (genvar n = 0; n < 4; n++) begin : g_key_sbox
     ime_sbox sbox (
@@ -90,7 +92,7 @@ module ime_aes_round (
     );
   end
 
-  logic         sub_decrypt;
+  logic [15:0]  sub_decrypt;
   logic [127:0] sub_state;
   logic [127:0] sub_key;
   logic [31:0]  sub_key_word;
@@ -122,7 +124,7 @@ module ime_aes_round (
   logic [127:0] inverse_key;
   logic [127:0] round_key;
 
-  assign round_constant = sub_decrypt ? rcon(4'd10 - sub_count) : rcon(sub_count + 4'd1);
+  assign round_constant = sub_decrypt[0] ? rcon(4'd10 - sub_count) : rcon(sub_count + 4'd1);
   assign head = sub_key[31:0] ^ sub_key_word ^ {24'h0, round_constant};
 
   assign forward_key[31:0] = head;
@@ -135,7 +137,9 @@ module ime_aes_round (
   assign inverse_key[95:64] = sub_key[95:64] ^ sub_key[63:32];
   assign inverse_key[127:96] = sub_key[127:96] ^ sub_key[95:64];
 
-  assign round_key = sub_decrypt ? inverse_key : forward_key;
+  for (genvar n = 0; n < 16; n++) begin : g_round_key
+    assign round_key[8*n +: 8] = sub_decrypt[n] ? inverse_key[8*n +: 8] : forward_key[8*n +: 8];
+  end
 
   // row shift and column mix
   logic         last_round;
@@ -151,7 +155,7 @@ module ime_aes_round (
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       for (int r = 0; r < 4; r++) begin
-        if (sub_decrypt) begin
+        if (sub_decrypt[4*c + r]) begin
           shifted[8*(4*c + r) +: 8] = sub_state[8*(4*((c + 4 - r) % 4) + r) +: 8];
         end else begin
           shifted[8*(4*c + r) +: 8] = sub_state[8*(4*((c + r) % 4) + r) +: 8];
@@ -160,17 +164,21 @@ module ime_aes_round (
     end
   end
 
-  assign keyed = sub_decrypt ? shifted ^ round_key : shifted;
+  for (genvar n = 0; n < 16; n++) begin : g_keyed
+    assign keyed[8*n +: 8] = sub_decrypt[n] ? shifted[8*n +: 8] ^ round_key[8*n +: 8] : shifted[8*n +: 8];
+  end
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      premixed[32*c +: 32] = sub_decrypt ? pre_inverse(keyed[32*c +: 32]) : keyed[32*c +: 32];
+      premixed[32*c +: 32] = sub_decrypt[4*c] ? pre_inverse(keyed[32*c +: 32]) : keyed[32*c +: 32];
       mixed[32*c +: 32] = mix_column(premixed[32*c +: 32]);
     end
   end
 
   assign unmixed = last_round ? keyed : mixed;
-  assign next_state = sub_decrypt ? unmixed : unmixed ^ round_key;
+  for (genvar n = 0; n < 16; n++) begin : g_next_state
+    assign next_state[8*n +: 8] = sub_decrypt[n] ? unmixed[8*n +: 8] : unmixed[8*n +: 8] ^ round_key[8*n +: 8];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin

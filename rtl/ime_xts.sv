@@ -122,7 +122,7 @@ module ime_xts
   logic [STAGES-1:0] entry_insert;
   logic [127:0]      entry_state;
   logic [127:0]      entry_key;
-  logic              entry_decrypt;
+  logic [15:0]       entry_decrypt;
   logic [1:0]        entry_kind;
   logic [3:0]        entry_tag;
 
@@ -171,7 +171,7 @@ module ime_xts
       entry_state <= entry_source ^ entry_key_next;
       entry_key <= entry_key_next;
     end
-    entry_decrypt <= blk_decrypt && !job_valid && !derive_pending;
+    entry_decrypt <= {16{blk_decrypt && !job_valid && !derive_pending}};
     if (derive_pending) begin
       entry_kind <= KIND_KEY;
       entry_tag <= '0;
@@ -189,7 +189,7 @@ module ime_xts
   logic [127:0]      ring_state [STAGES];
   logic [127:0]      ring_key [STAGES];
   logic [3:0]        ring_count [STAGES];
-  logic [STAGES-1:0] ring_decrypt;
+  logic [15:0]       ring_decrypt [STAGES];
   logic [1:0]        ring_kind [STAGES];
   logic [3:0]        ring_tag [STAGES];
   logic [STAGES-1:0] done;
@@ -201,10 +201,12 @@ module ime_xts
     logic carry;
     logic [127:0] ring_in_state;
     logic [127:0] ring_in_key;
+    logic [15:0]  ring_in_decrypt;
 
     for (genvar b = 0; b < 16; b++) begin : g_lane
       assign ring_in_state[8*b +: 8] = entry_insert_lane[k][b] ? entry_state[8*b +: 8] : ring_state[PREVIOUS][8*b +: 8];
       assign ring_in_key[8*b +: 8] = entry_insert_lane[k][b] ? entry_key[8*b +: 8] : ring_key[PREVIOUS][8*b +: 8];
+      assign ring_in_decrypt[b] = entry_insert_lane[k][b] ? entry_decrypt[b] : ring_decrypt[PREVIOUS][b];
     end
 
     assign done[k] = ring_valid[k] && ring_count[k] == ROUNDS;
@@ -219,7 +221,7 @@ module ime_xts
       .in_state    (ring_in_state),
       .in_key      (ring_in_key),
       .in_count    (insert ? 4'd0 : ring_count[PREVIOUS]),
-      .in_decrypt  (insert ? entry_decrypt : ring_decrypt[PREVIOUS]),
+      .in_decrypt  (ring_in_decrypt),
       .in_kind     (insert ? entry_kind : ring_kind[PREVIOUS]),
       .in_tag      (insert ? entry_tag : ring_tag[PREVIOUS]),
       .sub_valid   (sub_valid[k]),
