@@ -1,7 +1,7 @@
 package ime_pkg;
 
   // sizing
-  localparam int ROUND_STAGES = 2;
+  localparam int ROUND_STAGES = 1;
   localparam int CHANNELS = 8;
   localparam int INFLIGHT = 16;
   localparam int MAX_ENGINE_LINES = 4;
