@@ -1,0 +1,143 @@
+# checks beyond sign-off, included after tools/flow.mk
+
+POPPY ?= poppy
+SIM_SEED ?= 1
+SIM_TIMEOUT ?= 1800
+TIMING_TOOL ?= $(LAYPNR)
+CHECK_DIR := build/checks
+CHANNELS := 0 1 2 3 4 5 6 7
+
+.PHONY: $(addprefix check-scan-,$(LEVELS)) $(addprefix check-reset-,$(LEVELS)) $(addprefix check-slvt-,$(LEVELS)) \
+	$(addprefix check-skew-,$(LEVELS)) check-skew-hierarchy check-flat-timing check-mbist-ime_top checks
+
+# the layout each check reads, routed once it exists, placed until then
+check_db = $(firstword $(wildcard $(call flow_results,$(1))/6_final.odb) $(call flow_results,$(1))/3_3_place_gp.odb)
+check_spef = $(call flow_results,$(1))/6_final.spef
+ROUTED_ime_channel = $(wildcard $(call flow_results,ime_channel)/6_final.odb)
+ROUTED_ime_top = $(wildcard $(call flow_results,ime_top)/6_final.odb)
+
+# cell models for gate-level runs, one copy for each threshold, outside the repository
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+MACRO_MODELS := models/fakeram_256x128.sv models/fakeregfile_128x64.sv models/fakeram7_64x28.sv
+
+$(CHECK_DIR)/cells.f:
+	mkdir -p $(CHECK_DIR)/cells
+	for model in $(CELL_MODELS)/asap7sc7p5t_*_RVT_*.v; do \
+		name=$$(basename $$model); \
+		cp $$model $(CHECK_DIR)/cells/$$name; \
+		for flavor in L SL; do \
+			sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavor/g" $$model > $(CHECK_DIR)/cells/$$(echo $$name | sed "s/RVT/$${flavor}VT/"); \
+		done; \
+	done
+	ls $(abspath $(CHECK_DIR))/cells/*.v > $@.new
+	echo $(CELL_MODELS)/empty.v >> $@.new
+	for model in $(MACRO_MODELS); do echo $(abspath $$model) >> $@.new; done
+	mv $@.new $@
+
+# netlists written from the layouts
+write_netlist = mkdir -p $(CHECK_DIR)/$(1) && \
+	{ test -f $(call check_db,$(1)) || { echo "no layout of $(1) to check"; false; }; } && \
+	{ PLACED_ODB=$(call check_db,$(1)) PLACED_NETLIST=$(abspath $(CHECK_DIR)/$(1)/layout.v) \
+	$(LAYPNR) -exit tools/write_netlist.tcl > $(CHECK_DIR)/$(1)/write_netlist.log 2>&1 || { cat $(CHECK_DIR)/$(1)/write_netlist.log; false; }; }
+write_netlists = $(foreach level,$(patsubst $(CHECK_DIR)/%/layout.v,%,$(filter $(CHECK_DIR)/%/layout.v,$(1))),$(call write_netlist,$(level)) &&) true
+
+SCAN_NETLISTS_ime_channel ?= $(CHECK_DIR)/ime_channel/layout.v
+SCAN_NETLISTS_ime_top ?= $(CHECK_DIR)/ime_top/layout.v $(CHECK_DIR)/ime_channel/layout.v
+RESET_NETLISTS_ime_channel ?= $(if $(ROUTED_ime_channel),$(CHECK_DIR)/ime_channel/layout.v,$(call synth_dir,ime_channel)/ime_channel.v)
+RESET_NETLISTS_ime_top ?= $(if $(ROUTED_ime_top),$(CHECK_DIR)/ime_top/layout.v $(CHECK_DIR)/ime_channel/layout.v,$(call synth_dir,ime_top)/ime_top.v $(call synth_dir,ime_channel)/ime_channel.v)
+MBIST_NETLISTS ?= $(RESET_NETLISTS_ime_top)
+
+# gate-level runs from an unknown state, without timing
+gate_sim = cd $(1) && timeout $(SIM_TIMEOUT) $(POPPY) sim -f $(2) --top $(3) --seed $(SIM_SEED) --timescale 1ns/1ps -nospecify > sim.log 2>&1; \
+	status=$$?; tail -5 sim.log; test $$status -eq 0 && grep -q "check passed" sim.log && ! grep -q "^ERROR" sim.log
+
+sim_list = { echo -f $(abspath $(CHECK_DIR))/cells.f; for file in $(1); do echo $(abspath $$file); done; }
+
+# scan: shift every chain end to end, then compare dumps after two keys
+stitch_report_ime_channel ?= $(call flow_work,ime_channel)/reports/asap7/ime_channel/base/scan_chains.rpt
+stitch_report_ime_top ?= $(call flow_work,ime_top)/reports/asap7/ime_top/base/scan_chains.rpt
+
+$(addprefix check-scan-,$(LEVELS)): check-scan-%: $(CHECK_DIR)/cells.f
+	$(call write_netlists,$(SCAN_NETLISTS_$*))
+	mkdir -p $(CHECK_DIR)/$*/scan
+	python3 scripts/gen_scan_tb.py --top $* --bench $(CHECK_DIR)/$*/scan/scan_tb.sv \
+		$(addprefix --stitch-report ,$(wildcard $(stitch_report_$*))) --report $(CHECK_DIR)/$*/scan/chains.txt $(SCAN_NETLISTS_$*)
+	$(call sim_list,$(SCAN_NETLISTS_$*) $(CHECK_DIR)/$*/scan/scan_tb.sv) > $(CHECK_DIR)/$*/scan/scan.f
+	$(call gate_sim,$(CHECK_DIR)/$*/scan,scan.f,scan_tb)
+
+# reset: minimum reset lengths from an unknown state
+reset_bench_ime_channel := tests/cases/reset_channel_tb.sv
+reset_bench_ime_top := tests/cases/reset_top_tb.sv
+
+$(addprefix check-reset-,$(LEVELS)): check-reset-%: $(CHECK_DIR)/cells.f
+	$(call write_netlists,$(RESET_NETLISTS_$*))
+	mkdir -p $(CHECK_DIR)/$*/reset
+	$(call sim_list,$(RESET_NETLISTS_$*) $(reset_bench_$*)) > $(CHECK_DIR)/$*/reset/reset.f
+	$(call gate_sim,$(CHECK_DIR)/$*/reset,reset.f,$(basename $(notdir $(reset_bench_$*))))
+
+# memory test through the tap on the top with its partitions
+check-mbist-ime_top: $(CHECK_DIR)/cells.f
+	$(call write_netlists,$(MBIST_NETLISTS))
+	mkdir -p $(CHECK_DIR)/ime_top/mbist
+	$(call sim_list,$(MBIST_NETLISTS) tests/cases/mbist_top_tb.sv) > $(CHECK_DIR)/ime_top/mbist/mbist.f
+	$(call gate_sim,$(CHECK_DIR)/ime_top/mbist,mbist.f,mbist_top_tb)
+
+# threshold mix of the placed or routed layout
+$(addprefix check-slvt-,$(LEVELS)): check-slvt-%:
+	mkdir -p $(CHECK_DIR)/$*
+	CHECK_DB=$(call check_db,$*) $(LAYPNR) -exit scripts/slvt_share.tcl > $(CHECK_DIR)/$*/slvt.log 2>&1; \
+		status=$$?; grep -v "^read " $(CHECK_DIR)/$*/slvt.log; test $$status -eq 0 && grep -q "^pass: SLVT share" $(CHECK_DIR)/$*/slvt.log
+
+# each corner's Liberty, RVT first for its units, macros last
+# the kit's releases that the platform uses, since FF holds a second SIMPLE release
+corner_lib_names = SEQ_$(1)_$(2)_nldm_220123.lib INVBUF_$(1)_$(2)_nldm_220122.lib.gz SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
+	AO_$(1)_$(2)_nldm_211120.lib.gz OA_$(1)_$(2)_nldm_211120.lib.gz
+corner_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(call corner_lib_names,$(vt),$(1)))) $(MACRO_LIBS)
+CHANNEL_VIEW_LIB_SS ?= $(CHANNEL_LIB)
+CHANNEL_VIEW_LIB_FF ?= $(firstword $(wildcard build/ime_channel/abstract/*fast*.lib))
+SKEW_CORNERS := SS FF
+
+# a constraint whose objects matched nothing fails the check as the flow does
+no_empty_match = ! grep -E "STA-[0-9]+\].*(not found|does nothing)"
+skew_budget_ime_channel := 80
+skew_budget_ime_top := 100
+
+# clock skew of one level from its own layout, with ideal clocks and no parasitics until it is routed
+$(addprefix check-skew-,$(LEVELS)): check-skew-%:
+	mkdir -p $(CHECK_DIR)/$*
+	rm -f $(CHECK_DIR)/$*/skew.log
+	$(foreach corner,$(SKEW_CORNERS),CHECK_DB=$(call check_db,$*) CHECK_CORNER=$(corner) SKEW_BUDGET_PS=$(skew_budget_$*) \
+		CHECK_LIBS="$(call corner_libs,$(corner)) $(if $(filter ime_top,$*),$(CHANNEL_VIEW_LIB_$(corner)))" \
+		CHECK_SDC=constraints/$*/func.sdc \
+		$(if $(ROUTED_$*),CHECK_SPEF=$(call check_spef,$*),CHECK_IDEAL=1) \
+		$(LAYPNR) -exit scripts/clock_skew.tcl >> $(CHECK_DIR)/$*/skew.log 2>&1 || status=1;) \
+	grep -h "clock skew\|FAIL\|clock pins" $(CHECK_DIR)/$*/skew.log; test -z "$$status" && $(no_empty_match) $(CHECK_DIR)/$*/skew.log && test $$(grep -c "^pass: clock skew" $(CHECK_DIR)/$*/skew.log) -eq $(words $(SKEW_CORNERS))
+
+# the top and every partition from netlists and parasitics
+flat_netlists = $(CHECK_DIR)/ime_top/layout.v $(CHECK_DIR)/ime_channel/layout.v
+flat_spef = $(call check_spef,ime_top) $(foreach channel,$(CHANNELS),gen_channel[$(channel)].u_channel=$(call check_spef,ime_channel))
+
+check-skew-hierarchy:
+	$(call write_netlists,$(flat_netlists))
+	rm -f $(CHECK_DIR)/ime_top/skew_hierarchy.log
+	$(foreach corner,$(SKEW_CORNERS),CHECK_NETLISTS="$(flat_netlists)" CHECK_TOP=ime_top CHECK_CORNER=$(corner) \
+		SKEW_BUDGET_PS=$(skew_budget_ime_top) CHECK_LIBS="$(call corner_libs,$(corner))" CHECK_SDC=constraints/ime_top/func.sdc \
+		CHECK_SPEF="$(flat_spef)" $(TIMING_TOOL) -exit scripts/clock_skew.tcl >> $(CHECK_DIR)/ime_top/skew_hierarchy.log 2>&1 || status=1;) \
+	grep -h "clock skew\|FAIL" $(CHECK_DIR)/ime_top/skew_hierarchy.log; test -z "$$status" && $(no_empty_match) $(CHECK_DIR)/ime_top/skew_hierarchy.log && test $$(grep -c "^pass: clock skew" $(CHECK_DIR)/ime_top/skew_hierarchy.log) -eq $(words $(SKEW_CORNERS))
+
+TIMING_MODES := func shift capture mbist
+TIMING_CORNERS := SS FF
+
+check-flat-timing:
+	$(call write_netlists,$(flat_netlists))
+	rm -rf $(CHECK_DIR)/flat
+	mkdir -p $(CHECK_DIR)/flat
+	$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),CHECK_MODE=$(mode) CHECK_CORNER=$(corner) \
+		CHECK_NETLISTS="$(flat_netlists)" CHECK_TOP=ime_top CHECK_LIBS="$(call corner_libs,$(corner))" \
+		CHECK_SPEF="$(flat_spef)" CHECK_SDC=constraints/ime_top/$(mode).sdc \
+		$(TIMING_TOOL) -exit scripts/flat_timing.tcl > $(CHECK_DIR)/flat/$(mode)_$(corner).log 2>&1 || status=1;)) \
+	grep -h "worst setup\|FAIL" $(CHECK_DIR)/flat/*.log; test -z "$$status" && $(no_empty_match) $(CHECK_DIR)/flat/*.log && \
+		test $$(cat $(CHECK_DIR)/flat/*.log | grep -c "^pass: flat timing") -eq $(words $(foreach mode,$(TIMING_MODES),$(TIMING_CORNERS)))
+
+checks: $(addprefix check-scan-,$(LEVELS)) $(addprefix check-reset-,$(LEVELS)) check-mbist-ime_top \
+	$(addprefix check-slvt-,$(LEVELS)) $(addprefix check-skew-,$(LEVELS)) check-skew-hierarchy check-flat-timing
