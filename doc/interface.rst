@@ -134,15 +134,17 @@ write-backs on one link.
 * A write is four beats of one line in beat order with ``sched_req_write``
   high. Bytes whose mask bit is low must not be written to DRAM.
 * The scheduler returns four beats for each read, in request order. The
-  engine keeps ``sched_rsp_ready`` high except while ``rst_n`` is low, because
-  space for every read's data is reserved when the read is issued.
+  engine keeps ``sched_rsp_ready`` high except while ``rst_n`` is low and
+  for up to four cycles after it rises, because space for every read's data
+  is reserved when the read is issued.
 * The scheduler keeps accesses to one address in order. A read issued after a
   write to the same line returns the written data.
 
 The read latency ``L`` is the time from the read request beat to its first
 response beat. With 16 lines in flight a channel sustains one plaintext line
-every four cycles for ``L`` up to 56 cycles. Beyond that the rate is 16 lines
-every ``L + 8`` cycles. The testbench uses ``L = 48``.
+every four cycles for ``L`` up to 52 cycles. Beyond that the rate is 16 lines
+every ``L + 12`` cycles, because a read holds its in-flight entry from
+admission to its last host beat. The testbench uses ``L = 48``.
 
 Memory layout and protection
 ----------------------------
@@ -249,7 +251,8 @@ Ordering and shared resources
    * - A key commit and host traffic
      - Requests admitted before the commit reaches the channel use the old
        keys. Encrypted requests after it wait until the channel has switched,
-       then use the new keys. Plaintext requests are not held. The order in
+       then use the new keys. Admission is in request order, so a plaintext
+       request behind a held encrypted request waits too. The order in
        which channels switch is free. Data written under the old key and read
        under the new one is returned deciphered with the new key (software
        must re-encrypt it).
@@ -269,7 +272,7 @@ Ordering and shared resources
 Throughput and latency
 ----------------------
 
-``R`` is the number of round stages (``ROUND_STAGES``, 2 in this design).
+``R`` is the number of round stages (``ROUND_STAGES``, 1 in this design).
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +289,7 @@ Throughput and latency
      -
    * - Plaintext line, sustained
      - 4 cycles
-     - check-line hits, ``L`` at most 56
+     - check-line hits, ``L`` at most 52
    * - Plaintext read latency
      - 5 cycles
      - scheduler response beat at the port to host response beat at the port,

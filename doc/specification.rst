@@ -76,8 +76,14 @@ controller owns every macro). The TAP runs at 50 MHz in every mode.
 Partition
 ---------
 
-The sizing parameter is ``ROUND_STAGES`` (``R``) in ``ime_pkg``. It is 2, and
-1 to 3 are accepted. The XTS engine is a ring of ``R`` round stages, each a
+The sizing parameter is ``ROUND_STAGES`` (``R``) in ``ime_pkg``. The plan
+set it at 2, and 1 to 3 are accepted. The first synthesis of the whole
+partition gave 50,856 cells at ``R = 2`` and 43,876 at ``R = 1``, against the
+27,000 planned, so ``R`` is 1, the setting nearest the plan. The excess over
+the plan lies mostly in the sequencer's 16-entry table (64 check bits and a
+line number in each entry), the engine's slot and result queues and the
+registered link ports, which the plan's estimate of 4,100 flops left out.
+The design has about 9,000 flops. The XTS engine is a ring of ``R`` round stages, each a
 full AES round in either direction. A combined round does not fit one cycle
 at SS (about 950 ps of logic against about 800 ps available), so each round
 stage is two register stages: the S-box, then the column mix and key
@@ -137,8 +143,11 @@ Rates and latencies
 
 A plaintext line takes four cycles, one beat a cycle. With 16 lines in flight
 and a scheduler read latency ``L``, a read issued every four cycles is
-covered while ``L + 8 <= 16 * 4``, so the four-cycle rate holds up to
-``L = 56`` and beyond that the rate is 16 lines every ``L + 8`` cycles. A
+covered while ``L + 8 <= 16 * 4`` in the plan. The sequencer holds a read's
+entry from admission, two cycles before the scheduler request, to the last
+host beat, so the implementation needs ``L + 12 <= 64``: the four-cycle rate
+holds up to ``L = 52`` and beyond that the rate is 16 lines every ``L + 12``
+cycles. A
 plaintext read that hits in the check-line cache reaches the host port five
 cycles after its beat arrives at the scheduler port: input register,
 syndrome, correction, output register. Ciphertext is corrected first and then
