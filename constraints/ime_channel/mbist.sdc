@@ -1,0 +1,2 @@
+set ime_mode mbist
+source constraints/ime_channel/common.sdc

@@ -1,0 +1,2 @@
+set ime_mode shift
+source constraints/ime_channel/common.sdc

@@ -1,0 +1,2 @@
+set ime_mode func
+source constraints/ime_top/common.sdc

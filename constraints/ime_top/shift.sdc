@@ -1,0 +1,2 @@
+set ime_mode shift
+source constraints/ime_top/common.sdc
