@@ -22,8 +22,8 @@ export ADDITIONAL_LIBS = $(LIB_DIR)/fakeram_256x128.lib \
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
-export DIE_AREA = 0 0 140.4 93.42
-export CORE_AREA = 0.216 0.27 140.184 93.15
+export DIE_AREA = 0 0 168.48 112.32
+export CORE_AREA = 0.216 0.27 168.264 112.05
 export POST_FLOORPLAN_TCL = $(CHANNEL_FLOW)/floorplan.tcl
 export PRE_FLOORPLAN_TCL = $(CHANNEL_FLOW)/keep_scan_enable.tcl
 export SCAN_SWAP_TCL = $(CHANNEL_FLOW)/scan_swap.tcl

@@ -16,8 +16,8 @@ export ADDITIONAL_LEFS = $(CHANNEL_LEF)
 export ADDITIONAL_LIBS = $(CHANNEL_LIB)
 
 # floorplan
-export DIE_AREA = 0 0 1224.504 106.38
-export CORE_AREA = 0.216 0.27 1224.288 106.11
+export DIE_AREA = 0 0 1449.144 125.28
+export CORE_AREA = 0.216 0.27 1448.928 125.01
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
 export PRE_FLOORPLAN_TCL = $(CHANNEL_FLOW)/keep_scan_enable.tcl
 export SCAN_SWAP_TCL = $(CHANNEL_FLOW)/scan_swap.tcl
