@@ -3,6 +3,8 @@ module ime_spine
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      rst_async_n,
+  input  logic                      test_mode,
   input  logic                      clear,
 
   input  logic                      bist_bc_valid,
@@ -129,7 +131,8 @@ module ime_spine
       .CHANNEL(c)
     ) u_station (
       .clk             (clk),
-      .rst_n           (rst_n),
+      .rst_async_n     (rst_async_n),
+      .test_mode       (test_mode),
       .clear           (clear),
       .bc_in_valid     (east_valid[c]),
       .bc_in_kind      (east_kind[c]),

@@ -4,7 +4,8 @@ module ime_spine_station
   parameter int CHANNEL = 0
 ) (
   input  logic                      clk,
-  input  logic                      rst_n,
+  input  logic                      rst_async_n,
+  input  logic                      test_mode,
   input  logic                      clear,
 
   input  logic                      bc_in_valid,
@@ -44,6 +45,16 @@ module ime_spine_station
   output logic [CHANNELS-1:0]       quiesced_out,
   output logic [CHANNELS-1:0][3:0]  bist_fail_out
 );
+
+  // each station releases its own reset, so the gating of its handshakes stays local to the band
+  logic rst_n;
+
+  ime_reset_sync u_reset_sync (
+    .clk         (clk),
+    .rst_async_n (rst_async_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (rst_n)
+  );
 
   logic bc_valid_q;
 

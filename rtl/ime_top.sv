@@ -216,6 +216,8 @@ module ime_top
   ime_spine u_spine (
     .clk                (clk),
     .rst_n              (core_rst_sync_n),
+    .rst_async_n        (rst_n),
+    .test_mode          (test_mode),
     .clear              (clear),
     .bist_bc_valid      (bist_bc_valid),
     .bist_bc_kind       (bist_bc_kind),
