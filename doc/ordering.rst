@@ -46,7 +46,10 @@ Read-merge-write pipe
   the cycle an older update writes, and forwarding from the write stage alone
   is sufficient. A pipe that accepts the next operation only after the
   previous write reads the merged entry from the macro and needs no
-  forwarding. The ``pipeline`` model checks the overlapped form.
+  forwarding. The ``pipeline`` model checks the overlapped form. The
+  check-line cache as built (:doc:`partition`) takes one operation at a time,
+  three cycles on a hit, so it is the second form, which the model does not
+  check cycle by cycle.
 
 Fill and eviction
   The cache is write-back and write-allocate. A write whose check line misses
@@ -58,6 +61,13 @@ Fill and eviction
   and its write-back is put on the link before the fill read. Because the
   scheduler keeps accesses to one address in order, a check line is never
   dirty in the cache while its own write-back is still queued.
+
+  The cache as built finishes each operation's eviction, write-back, fill and
+  replay before it takes the next one, and a read copies its check bytes at
+  lookup. An update whose check line was evicted after its lookup therefore
+  misses again and refills the line, instead of waiting for the victim to be
+  free. This variant is covered by the partition's unit bench (aliasing check
+  lines under random traffic) and not by the models.
 
 Scheduler responses
   The sequencer records every read it puts on the scheduler link, in issue
