@@ -94,7 +94,8 @@
       "+test=registers",
       "+test=mbist",
       "+test=stream"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/ime_model.py",
