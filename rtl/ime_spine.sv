@@ -133,7 +133,6 @@ module ime_spine
       .clk             (clk),
       .rst_async_n     (rst_async_n),
       .test_mode       (test_mode),
-      .clear           (clear),
       .bc_in_valid     (east_valid[c]),
       .bc_in_kind      (east_kind[c]),
       .bc_in_addr      (east_addr[c]),

@@ -6,7 +6,6 @@ module ime_spine_station
   input  logic                      clk,
   input  logic                      rst_async_n,
   input  logic                      test_mode,
-  input  logic                      clear,
 
   input  logic                      bc_in_valid,
   input  logic [1:0]                bc_in_kind,
@@ -55,6 +54,30 @@ module ime_spine_station
     .test_mode   (test_mode),
     .rst_sync_n  (rst_n)
   );
+
+  // scan entry clears the lanes here from a local copy of test_mode, so no clear net crosses the strip
+  logic mode;
+  logic cleared;
+  logic clear;
+
+  ime_sync #(
+    .WIDTH(1)
+  ) u_sync_mode (
+    .clk      (clk),
+    .rst_n    (test_mode),
+    .async_in (test_mode),
+    .sync_out (mode)
+  );
+
+  always_ff @(posedge clk or negedge test_mode) begin
+    if (!test_mode) begin
+      cleared <= 1'b0;
+    end else if (mode) begin
+      cleared <= 1'b1;
+    end
+  end
+
+  assign clear = test_mode & mode & !cleared;
 
   logic bc_valid_q;
 
