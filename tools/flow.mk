@@ -5,7 +5,7 @@ LAYPNR ?= $(shell command -v laypnr)
 EQCHECK ?= eqcheck
 SIGNOFF ?= signoff
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 4
+NUM_CORES := 8
 
 RTL_FILES := rtl/ime_pkg.sv $(filter-out rtl/ime_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 # the partition's views for the top's synthesis: the abstract once it is written, else the stand-in from global placement
@@ -49,7 +49,13 @@ flow_vars = DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
 	ASAP7_USE_VT="RVT LVT SLVT" \
 	SCAN_ENABLE_NET=u_scan_clear.scan_shift_en \
 	POST_SYNTH_TCL=$(abspath tools/keep_scan_enable.tcl) \
-	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*"
+	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*" \
+	$(level_vars_$(1))
+
+# the top places the partition from the same views that its synthesis read
+level_vars_ime_top = CHANNEL_LEF=$(abspath $(CHANNEL_LEF)) CHANNEL_LIB=$(abspath $(CHANNEL_LIB))
+level_libs_ime_top = $(CHANNEL_LIB)
+
 flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(call flow_vars,$(1)) \
 	-o $(call flow_results,$(1))/1_2_yosys.v -o $(call flow_results,$(1))/1_2_yosys.sdc
 
@@ -63,7 +69,7 @@ build/%/flow/netlist.copied: build/%/synth/netlist.done
 build/%/flow/placed.done: build/%/flow/netlist.copied
 	$(call flow_make,$*) 3_3_place_gp
 	PLACED_ODB=$(call flow_results,$*)/3_3_place_gp.odb PLACED_DEF=$(abspath build/$*/flow/placed.def) \
-	PLACED_SDC=constraints/$*/flow.sdc PLACED_LIBS="$(STD_LIBS) $(MACRO_LIBS)" \
+	PLACED_SDC=constraints/$*/flow.sdc PLACED_LIBS="$(STD_LIBS) $(MACRO_LIBS) $(level_libs_$*)" \
 		$(LAYPNR) -exit tools/check_placed.tcl 2>&1 | tee build/$*/flow/check_placed.log
 	! grep -E "STA-[0-9]+\].*(not found|does nothing)" build/$*/flow/check_placed.log $(call flow_logs,$*)/1_synth.log $(call flow_logs,$*)/2_1_floorplan.log
 	grep -q "^placed checks passed" build/$*/flow/check_placed.log
@@ -117,3 +123,116 @@ else
 	CHECK_DB=$(call flow_results,ime_channel)/3_3_place_gp.odb CHECK_CONFIG=flow/ime_channel/config.mk \
 		$(LAYPNR) -exit $(FLOORPLAN_CHECK)
 endif
+
+# partition back end, one stage a target; the stock flow keeps a database for each step and redoes only what is older
+CHANNEL_RESULTS := $(call flow_results,ime_channel)
+CHANNEL_LOGS := $(call flow_logs,ime_channel)
+
+.PHONY: cts-ime_channel grt-ime_channel route-ime_channel final-ime_channel abstract-ime_channel
+
+# they start from the checked placement as it stands, and do not remake it
+cts-ime_channel:
+	test -f build/ime_channel/flow/placed.done
+	$(call flow_make,ime_channel) cts
+	grep -h "worst slack\|^tns\|skew" $(CHANNEL_LOGS)/4_1_cts.log | tail -8
+
+grt-ime_channel: cts-ime_channel
+	$(call flow_make,ime_channel) grt
+	grep -ih "overflow" $(CHANNEL_LOGS)/5_1_grt.log | tail -4
+
+route-ime_channel: grt-ime_channel
+	$(call flow_make,ime_channel) route
+	grep -h "Number of violations\|Total wire length" $(CHANNEL_LOGS)/5_2_route.log | tail -3
+
+final-ime_channel: route-ime_channel
+	$(call flow_make,ime_channel) finish
+
+# hand-off views, one session a corner, from the constraints without input drivers
+# each corner's Liberty comes from corner_libs in tools/checks.mk
+CHANNEL_ABSTRACT := build/ime_channel/abstract
+LIB_CORNER_slow := SS
+LIB_CORNER_typ := TT
+LIB_CORNER_fast := FF
+
+abstract-ime_channel: $(foreach corner,slow typ fast,$(CHANNEL_ABSTRACT)/ime_channel_$(corner).lib)
+	cp $(CHANNEL_RESULTS)/6_final.v $(CHANNEL_ABSTRACT)/ime_channel.v
+
+# the slow session also writes the abstract, the netlist's constraints and its parasitics
+$(CHANNEL_ABSTRACT)/ime_channel_%.lib: $(CHANNEL_RESULTS)/6_final.odb tools/channel_views.tcl constraints/ime_channel/flow.sdc constraints/ime_channel/common.sdc
+	mkdir -p $(CHANNEL_ABSTRACT)
+	FINAL_ODB=$(CHANNEL_RESULTS)/6_final.odb VIEWS_SDC=constraints/ime_channel/flow.sdc IME_VIEWS=1 \
+	VIEWS_DIR=$(CHANNEL_ABSTRACT) VIEWS_CORNER=$* RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	VIEWS_LIBS="$(call corner_libs,$(LIB_CORNER_$*))" \
+		$(LAYPNR) -exit tools/channel_views.tcl > $(CHANNEL_ABSTRACT)/$*.log 2>&1 || { tail -20 $(CHANNEL_ABSTRACT)/$*.log; exit 1; }
+
+# timing of the placed top by placement estimates, in the flow's mode and the functional one
+# they read the placed database even where the placed checks fail, so that the misses can be seen
+TOP_PLACED = $(call flow_results,ime_top)/3_3_place_gp.odb
+TOP_LIBS = $(STD_LIBS) $(MACRO_LIBS) $(CHANNEL_LIB)
+
+build/ime_top/flow/timing.done: $(TOP_PLACED) tools/placed_timing.tcl
+	mkdir -p build/ime_top/flow/timing
+	for mode in flow func; do \
+		PLACED_ODB=$(TOP_PLACED) PLACED_SDC=constraints/ime_top/$$mode.sdc PLACED_LIBS="$(TOP_LIBS)" \
+		TIMING_REPORT=build/ime_top/flow/timing/$$mode \
+			$(LAYPNR) -exit tools/placed_timing.tcl > build/ime_top/flow/timing/$$mode.log 2>&1 || exit 1; \
+		grep -h "^worst\|^tns" build/ime_top/flow/timing/$$mode.log | sed "s/^/$$mode: /"; \
+	done
+	touch $@
+
+# global route of the legalized placement, for overflow and wire estimates by layer
+build/ime_top/groute/routed.done: $(TOP_PLACED) tools/global_route_check.tcl
+	mkdir -p build/ime_top/groute
+	PLACED_ODB=$(TOP_PLACED) PLACED_SDC=constraints/ime_top/func.sdc PLACED_LIBS="$(TOP_LIBS)" ROUTE_DIR=build/ime_top/groute \
+		$(LAYPNR) -threads $(NUM_CORES) -exit tools/global_route_check.tcl > build/ime_top/groute/groute.log 2>&1 \
+		|| { tail -20 build/ime_top/groute/groute.log; exit 1; }
+	grep -h "GRT-0096\|^Total\|^worst\|^tns" build/ime_top/groute/groute.log | tail -12
+	touch $@
+
+timing-placed-ime_top: build/ime_top/flow/timing.done
+
+groute-ime_top: build/ime_top/groute/routed.done
+
+.PHONY: timing-placed-ime_top groute-ime_top
+
+# pictures of the partition, placed and routed
+OPENROAD ?= openroad
+CHANNEL_IMAGE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef build/ime_channel/views/fakeregfile_128x64.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef
+channel_image = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 IMAGE_LEFS="$(CHANNEL_IMAGE_LEFS)" IMAGE_DEF=$(1) IMAGE_PNG=$(2) \
+	IMAGE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init tools/layout_image.tcl > $(2:.png=.log) 2>&1
+
+.PHONY: images-ime_channel
+images-ime_channel: doc/images/ime_channel.png doc/images/ime_channel_placed.png
+
+doc/images/ime_channel.png: $(CHANNEL_RESULTS)/6_final.def tools/layout_image.tcl
+	mkdir -p doc/images build/ime_channel/images
+	$(call channel_image,$<,build/ime_channel/images/routed.png)
+	cp build/ime_channel/images/routed.png $@
+
+doc/images/ime_channel_placed.png: build/ime_channel/flow/placed.def tools/layout_image.tcl
+	mkdir -p doc/images build/ime_channel/images
+	$(call channel_image,$<,build/ime_channel/images/placed.png)
+	cp build/ime_channel/images/placed.png $@
+
+# the floorplan check on the placed top, with the partition's chain length from its stitch report
+CHANNEL_CHAIN_LENGTH = $(shell awk '/^chain [0-9]+ length/ {print $$4; exit}' $(call flow_work,ime_channel)/reports/asap7/ime_channel/base/scan_chains.rpt)
+
+check-floorplan-ime_top: $(TOP_PLACED)
+	CHECK_DB=$(TOP_PLACED) CHECK_CONFIG=flow/ime_top/config.mk CHECK_PARTITION_CHAIN=$(CHANNEL_CHAIN_LENGTH) \
+		$(LAYPNR) -exit $(FLOORPLAN_CHECK)
+
+.PHONY: check-floorplan-ime_top
+
+# picture of the placed top, the strip cut into four pieces stacked west to east
+TOP_IMAGE_PIECES := 4
+
+doc/images/ime_top.png: build/ime_top/flow/placed.def scripts/layout_image.tcl scripts/stack_image.py
+	mkdir -p build/ime_top/image doc/images
+	IMAGE_CHANNEL_LEF=$(CHANNEL_LEF) IMAGE_DEF=$< IMAGE_PIECES=$(TOP_IMAGE_PIECES) IMAGE_WIDTH=1800 IMAGE_DIR=build/ime_top/image \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui -exit scripts/layout_image.tcl > build/ime_top/image/image.log 2>&1
+	python3 scripts/stack_image.py $@ 12 $(foreach piece,$(shell seq 0 $$(($(TOP_IMAGE_PIECES) - 1))),build/ime_top/image/piece_$(piece).ppm)
+
+image-ime_top: doc/images/ime_top.png
+
+.PHONY: image-ime_top
