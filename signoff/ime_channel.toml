@@ -62,13 +62,25 @@ sdc = ["constraints/ime_channel/mbist.sdc"]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]
 
+# the flow's run-time copy of the view, with the supply rails set back from the pin edge
 [[macro]]
 name = "fakeregfile_128x64"
+lef = "build/ime_channel/views/fakeregfile_128x64.lef"
 model = ["models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "fakeram7_64x28"
 model = ["models/fakeram7_64x28.sv"]
+
+[[allow]]
+what = "unread_input"
+names = ["host_req_addr[0]", "host_req_addr[1]", "host_req_addr[2]", "host_req_addr[3]", "host_req_addr[4]", "host_req_addr[5]"]
+reason = "every request moves a whole line, so the address bits below the line number are never read"
+
+[[allow]]
+what = "constant_output"
+names = ["evt_data[28]", "evt_data[29]", "evt_data[30]", "evt_data[31]"]
+reason = "an event carries the 28-bit line number in a 32-bit field, and the top four bits are zero"
 
 [[inserted]]
 hold = { scan_en = 0 }

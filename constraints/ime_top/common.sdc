@@ -3,9 +3,10 @@
 source /opt/signoff/sdc.tcl
 
 # clocks
+set shift_period 10000.0
 if {$ime_mode eq "shift"} {
-  set clk_period 10000.0
-  set reg_clk_period 10000.0
+  set clk_period $shift_period
+  set reg_clk_period $shift_period
 } else {
   set clk_period 1000.0
   set reg_clk_period 5000.0
@@ -115,7 +116,12 @@ switch $ime_mode {
   mbist -
   flow {
     # both resets are asserted at any time and released through their synchronizers
-    set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+    # the bound runs from the pin itself, so the ports carry no outside delay
+    set_input_delay {*}$clk_mean 0 [get_ports rst_n]
+    set_input_delay {*}$reg_clk_mean 0 [get_ports reg_rst_n]
+    # the core reset crosses up to 1.3 mm to the far partitions and stations, so its assertion gets two periods.
+    # every port is gated by the synchronizer of the logic behind it, so gating and reset start together wherever the edge arrives.
+    set_max_delay [expr {2 * $clk_period}] -ignore_clock_latency -from [get_ports rst_n]
     set_false_path -hold -from [get_ports rst_n]
     set_max_delay $reg_clk_period -ignore_clock_latency -from [get_ports reg_rst_n]
     set_false_path -hold -from [get_ports reg_rst_n]
@@ -124,7 +130,12 @@ switch $ime_mode {
 
 if {$ime_mode eq "flow"} {
   # test mode changes only with the clocks stopped, and every sign-off mode holds it by case analysis
-  set_false_path -from [get_ports test_mode]
+  # its loads, the mode synchronizers among them, are still bounded by a shift period
+  set_max_delay $shift_period -ignore_clock_latency -from [get_ports test_mode]
+  set_false_path -hold -from [get_ports test_mode]
+  # the scan enable switches only between shift bursts at 100 MHz, and every sign-off mode holds it by case analysis or times it at the shift period
+  set_max_delay $shift_period -from [get_ports scan_en]
+  set_max_delay $shift_period -through [get_nets u_scan_clear.scan_shift_en]
 }
 
 # clock crossings

@@ -21,6 +21,12 @@ export ADDITIONAL_LIBS = $(LIB_DIR)/fakeram_256x128.lib \
                          $(LIB_DIR)/fakeram7_64x28.lib
 export GDS_ALLOW_EMPTY = fake.*
 
+# corners, macros with their typical view at both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(CHANNEL_FLOW)/rc.tcl
+
 # floorplan
 export DIE_AREA = 0 0 168.48 112.32
 export CORE_AREA = 0.216 0.27 168.264 112.05
@@ -56,6 +62,17 @@ export PLACE_DENSITY = 0.60
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
+# repair
+export PRE_RESIZE_TCL = $(CHANNEL_FLOW)/reset_mux.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# clock tree
+export PRE_CTS_TCL = $(CHANNEL_FLOW)/pre_cts.tcl
+export CTS_ARGS = -max_skew 60
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(CHANNEL_FLOW)/post_cts.tcl
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export PRE_GLOBAL_ROUTE_TCL = $(CHANNEL_FLOW)/pre_grt.tcl
