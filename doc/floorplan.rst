@@ -4,8 +4,8 @@ Floorplan
 The chip is one row. The west block holds the register port, the register
 block, the TAP and the MBIST controller. Eight copies of the hardened
 partition ``ime_channel`` follow it from west to east, channel 0 first, all
-unrotated. Bands above and below the row carry the spine stations, the clock
-trunk and the top's repeaters. Both levels are implemented in the ASAP7 kit
+unrotated. The band below the row carries the spine stations and the clock
+trunk, and both bands carry the port buffers and the top's repeaters. Both levels are implemented in the ASAP7 kit
 with rows of 0.27 um and sites of 0.054 um.
 
 Partition outline
@@ -167,8 +167,8 @@ Top outline
 
 The partition origins lie on multiples of 0.432 um, the least common multiple
 of the site width and the M5 pitch, so the partition pins fall on the top's
-M5 tracks. The height is the partition's 93.42 um plus two bands of
-6.21 um (23 rows) and the row margins, 106.38 um in all, with 392 rows.
+M5 tracks. The height is the partition's 112.32 um plus two bands of
+6.21 um (23 rows) and the row margins, 125.28 um in all, with 462 rows.
 
 .. list-table::
    :header-rows: 1
@@ -179,19 +179,28 @@ M5 tracks. The height is the partition's 93.42 um plus two bands of
      - 0.216 to 35.216
    * - channel 0 origin
      - 43.632
-   * - partition step, 140.4 um and an 8.208 um channel
-     - 148.608
+   * - partition step, 168.48 um and an 8.208 um channel
+     - 176.688
+   * - channel 7 origin
+     - 1,280.448
    * - channel 7, east edge and core edge
-     - 1,224.288
+     - 1,448.928
    * - die width
-     - 1,224.504
+     - 1,449.144
 
-The partitions sit at y = 6.48 um. The west block and the channels between
-the partitions have rows of their own. The top's registers are kept in
-place by regions. Those of the register port, register block, TAP, MBIST
-controller, reset synchronizers, scan entry and spine head are held to the
-west block, and those of spine station c to the stretches of both bands that
-run from the channel west of partition c to its east edge. Combinational cells and repeaters are free.
+The partitions sit at y = 6.48 um and fill 84% of the core. The west block
+and the channels between the partitions have rows of their own. The top's
+registers are kept in place by regions. Those of the register port, register
+block, TAP, MBIST controller, reset synchronizers, scan entry and spine head
+are held to the west block. Those of spine station c are held to the south
+band from the channel west of partition c to 60 um past its west edge, next
+to the partition's clock, reset and spine pins.
+
+The legalizer keeps every cell that is not a member out of a region, so a
+gate whose neighbours on nets of up to 40 pins all belong to one region joins
+that region after the flops are swapped. Gates between regions, port
+buffers, repeaters and the clock trunk stay free, and the bands east of each
+station are left to them.
 
 Top pins
 --------
@@ -200,10 +209,34 @@ Every host pin of channel c is on the north edge, and every scheduler pin on
 the south edge, directly over the partition pin that it feeds, so each of
 these nets is a straight M5 wire across a band. The channel's pins ascend
 within each field, and so do the top's. The remaining 123 pins are on M4 on
-the west edge, every 0.816 um from y = 3.24 um upwards in this order:
+the west edge, every 0.96 um from y = 3.24 um upwards in this order:
 ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``,
 ``reg_clk``, ``reg_rst_n``, the ``csr_*`` port, ``tck`` and the ``tap_*``
 pins. The core clock thus enters in the south band.
+
+Placement
+---------
+
+The placer's own timing-driven rebuffering is not used at the top, because it
+spread some 10,000 buffers along the strip. After global placement every port
+buffer is fixed beside its pin. Along the north and south edges the buffers
+alternate between the two outermost rows, since the pins are 0.288 um apart
+and a buffer is 0.324 um wide. Each lockup latch is moved next to the flop or
+partition pin that it feeds, so the long hop of a chain ends at the latch.
+
+The hop from the west block to the first band flop of each chain crosses up
+to 1.3 mm in one cycle. It gets ``BUFx12f`` repeaters every 80 um in the
+south band. So do the core reset, as a trunk from which each synchronizer and
+partition pin takes the repeater just west of it, and each partition's
+``scan_out`` on its way to the west edge. The reset and scan output repeaters
+are held against later repair, which would otherwise trade them for area. The
+other long nets are buffered by the general repair with wires of at most
+200 um. Timing repair then runs in the functional view and again
+in the capture view. Both views leave out reset assertion from ``rst_n`` and
+``reg_rst_n`` into data and port gating, and ``scan_out``, which cannot meet a
+1 ns budget across the strip. The recovery of the synchronizers is kept in
+view. These exceptions exist only inside the placement step, and every report
+reads the project's constraints.
 
 Top power grid
 --------------
@@ -240,8 +273,8 @@ Via arrays between M6 and M7 use a cut pitch of 0.34 x 0.08 um, and those
 between M7 and M8 and between M8 and M9 a pitch of 0.114 um, because the
 default arrays break the via spacing rules above M6. The bumps are 16 um
 pads on a 50 um grid, centred at 25 um plus multiples of 50 um, with VDD and
-VSS alternating in both directions. The die takes 24 columns and 2 rows,
-so each net has 24 bumps.
+VSS alternating in both directions. Only whole pads count, so the die takes
+29 columns and 2 rows, and each net has 29 bumps.
 
 IR estimate
 -----------
@@ -249,7 +282,7 @@ IR estimate
 The estimate loads the placed top, models each partition as one sink on its
 supply pins and each top cell as a sink of its own, and feeds each net from
 its bumps. A partition draws 2 W/mm2 over its area less the macros
-(11,062 um2, 22.1 mW) plus its SRAMs (6 + 2 x 3 + 1 = 13 mW), 35.1 mW in all.
+(16,868 um2, 33.7 mW) plus its SRAMs (6 + 2 x 3 + 1 = 13 mW), 46.7 mW in all.
 Top cells draw 2 W/mm2 over their own area. M8 and M9 take 8.4e-3 and
 8.9e-3 kohm/um at their minimum widths from the extraction rules, since the
 platform gives them none.
@@ -261,31 +294,41 @@ platform gives them none.
      - Worst drop (mV)
      - Share of 0.70 V
    * - VDD
-     - 6.8
-     - 0.97%
+     - 5.97
+     - 0.85%
    * - VSS
-     - 7.7
-     - 1.09%
+     - 4.45
+     - 0.64%
 
-The total is 285 mW, of which the top's own cells draw about 4 mW. The top's
-share of the drop is 1.9% (13.3 mV), so the grid has
-about 40% in hand. The partition's own 0.5% comes on top.
+The total is 378 mW, of which the top's own cells draw 4.5 mW. The top's
+share of the drop is 1.9% (13.3 mV), so the grid has more than half of it in
+hand. The partition's own 0.5% comes on top.
 
 Clock plan
 ----------
 
 The core clock enters on the west edge in the south band and runs east in
-that band to a balance point at x = 566 um, midway between the clock pins of
-channel 0 (45.9 um) and channel 7 (1,086.2 um). Each partition's clock pin is
-2.31 um from its west edge on its south edge. A binary trunk in the band
-splits at 268.9 and 863.3 um, again at the midpoints of each pair of
-channels, and ends at the eight pins, so every branch is 520 um long with the
-same layers and repeater spacing. A branch of matched length, layer and
-repeaters runs from the balance point back to the west block. The skew
-budget is 80 ps inside a partition and 100 ps across the hierarchy.
-``reg_clk`` and ``tck`` stay in the west block. The trunk will be built in the
-clock tree stage from buffers placed by hand at the split points, and the
-tree builder then serves only the top's own registers.
+that band to a balance point at x = 664.356 um, midway between the clock pins
+of channel 0 (45.948 um) and channel 7 (1,282.764 um). Each partition's clock
+pin is 2.316 um from its west edge on its south edge. A binary trunk in the
+band splits at 310.980 and 1,017.732 um, again at 134.292, 487.668, 841.044
+and 1,194.420 um, the midpoints of each pair of channels, and ends at the
+eight pins. Every branch is 618.408 um long with seven ``BUFx12f`` repeaters
+at 88.344 um in row 12 of the band, so the branches match in length, layer
+and repeaters. A branch of the same length and repeaters runs from the
+balance point back to x = 45.948 um, where the west block's own tree starts.
+
+The last repeater of each branch drives only its partition's pin. A sibling
+buffer on the same input drives the tree of the station next to the pin, so
+the station's load does not shift the pin. The partition's registers lie
+about 200 ps below its pin at SS and 130 ps at FF, by the clock tree path in
+its abstract. One ``BUFx2`` therefore follows the matched branch and two
+follow each station's sibling, which brings the top's registers to the
+partitions' registers. The trunk is built in the clock
+tree stage from these buffers placed by script, and the tree builder then
+serves only the nine leaf nets. ``reg_clk`` and ``tck`` stay in the west
+block. The skew budget is 80 ps inside a partition and 100 ps across the
+hierarchy.
 
 Scan
 ----
@@ -348,7 +391,7 @@ chain is given to the check of the top, since the abstract does not show it.
      - Top
    * - die size
      - 140 x 93 um within 3%
-     - 1,230 x 105 um within 3%
+     - 1,449 x 125 um within 3%
    * - utilization
      - 40 to 60% after placement
      - 75 to 90%

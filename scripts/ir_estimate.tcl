@@ -55,8 +55,9 @@ puts [format "ir estimate: %d partitions at %.1f mW, top cells %.1f mW, total %.
 set die [$block getDieArea]
 set die_w [expr {[$die dx] / double($dbu)}]
 set die_h [expr {[$die dy] / double($dbu)}]
-set columns [expr {int(floor(($die_w - $bump_pitch / 2.0) / $bump_pitch)) + 1}]
-set rows [expr {int(floor(($die_h - $bump_pitch / 2.0) / $bump_pitch)) + 1}]
+# only whole pads count, so a row or column whose pads would overhang the die edge is left out
+set columns [expr {int(floor(($die_w - $bump_pitch / 2.0 - $bump_size / 2.0) / $bump_pitch)) + 1}]
+set rows [expr {int(floor(($die_h - $bump_pitch / 2.0 - $bump_size / 2.0) / $bump_pitch)) + 1}]
 set worst {}
 foreach net {VDD VSS} volts [list $supply 0.0] parity {0 1} {
   set file $out_dir/bumps_$net.csv

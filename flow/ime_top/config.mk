@@ -29,6 +29,8 @@ export PIN_LAYER_NS = M5
 export PIN_LAYER_WEST = M4
 export WEST_BLOCK_PREFIXES = u_regs. u_csr_if. u_tap. u_mbist. u_scan_clear. u_core_reset_sync. u_reg_reset_sync. u_spine.
 export STATION_PREFIX = u_spine.gen_station[%d].
+export STATION_WIDTH = 60.0
+export REGION_GATE_ROUNDS = 3
 
 # macro placement
 export MACRO_PLACE_HALO = 1.08 1.08
@@ -52,8 +54,22 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/repeaters.tcl
+export TOP_MAX_WIRE_LENGTH = 200
+export TOP_HOP_BUFFER = BUFx12f_ASAP7_75t_SL
+export TOP_HOP_PITCH = 80
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
+
+# clock tree: the core clock trunk by hand, the tree builder below its leaves
+export PRE_CTS_TCL = $(TOP_FLOW)/clock_trunk.tcl
+export TRUNK_BUFFER = BUFx12f_ASAP7_75t_R
+export TRUNK_ROW = 12
+export TRUNK_DELAY_BUFFER = BUFx2_ASAP7_75t_R
+export TRUNK_STATION_DELAY = 2
+export TRUNK_WEST_DELAY = 1
+export CTS_BUF_CELL = BUFx4_ASAP7_75t_R
 
 # routing
 export MIN_ROUTING_LAYER = M2

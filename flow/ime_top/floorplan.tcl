@@ -186,7 +186,8 @@ set channel 0
 foreach inst $ordered {
   set box [$inst getBBox]
   set lx [expr {max([$box xMin] - $gap, $west_x)}]
-  set boxes [list [list $lx $core_ly [$box xMax] [$box yMin]] [list $lx [$box yMax] [$box xMax] $core_hy]]
+  set hx [expr {min([$box xMin] + round($::env(STATION_WIDTH) * $dbu), [$box xMax])}]
+  set boxes [list [list $lx $core_ly $hx [$box yMin]]]
   lappend station_groups [make_region $block station_$channel $boxes]
   incr channel
 }
@@ -212,3 +213,39 @@ foreach inst [$block getInsts] {
 }
 puts "region members: $members"
 
+# the legalizer keeps other cells out of a region, so a gate whose neighbours on small nets all lie in one region joins it
+# gates between regions stay free
+set loose {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![$master isBlock] && [$inst getGroup] == "NULL" && ![string match TAPCELL* [$master getName]] } {
+    lappend loose $inst
+  }
+}
+for { set round 0 } { $round < $::env(REGION_GATE_ROUNDS) } { incr round } {
+  set joined 0
+  set still {}
+  foreach inst $loose {
+    set votes {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net == "NULL" || [$net getSigType] != "SIGNAL" || [llength [$net getITerms]] > 40 } {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set group [[$other getInst] getGroup]
+        if { $group != "NULL" && [$other getInst] != $inst } {
+          dict incr votes [$group getName]
+        }
+      }
+    }
+    if { [dict size $votes] != 1 } {
+      lappend still $inst
+      continue
+    }
+    [$block findGroup [lindex [dict keys $votes] 0]] addInst $inst
+    incr joined
+  }
+  set loose $still
+  puts "gates joined to regions in round $round: $joined"
+}

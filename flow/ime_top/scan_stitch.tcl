@@ -42,70 +42,94 @@ proc share { items chain chains } {
 
 set sample [[[lindex [scan_flops $block $scan_enable] 0] getMaster] getName]
 set suffix [string range $sample [string first _ASAP7 $sample] end]
-# the west block's run on the bands' clock goes last, next to the bands
+# each chain ends in the west block next to its scan_out pin, so that no partition output crosses the strip to a port
+# both long hops leave or reach a run on reg_clk, because one core cycle is too short for 1.3 mm with a lockup on the way
+# the west block's run on the bands' clock comes first, then half of its runs on other clocks, and the other half after the band run
 set band_clock [expr {$bands == {} ? "" : [clock_root [lindex [lindex $bands 0] 1]]}]
 set roots [lsort [dict keys $west]]
-if { [lsearch -exact $roots $band_clock] >= 0 } {
-  set roots [concat [lsearch -all -inline -not -exact $roots $band_clock] [list $band_clock]]
-}
+set lead_roots [lsearch -all -inline -exact $roots $band_clock]
+set tail_roots [lsearch -all -inline -not -exact $roots $band_clock]
 set west_runs {}
 foreach root $roots {
   dict set west_runs $root [snake_order [dict get $west $root] $band]
+}
+
+proc append_run { block suffix chain items_name previous_name latches_name run } {
+  upvar $items_name items $previous_name previous $latches_name latches
+  if { $run == {} } {
+    return
+  }
+  if { $previous != "" } {
+    # the latch takes the clock of the run that it leads into
+    lappend items [lockup_latch $block $suffix [lindex $run 0] [lindex $run 0] "scan_lockup_${chain}_$latches"]
+    incr latches
+  }
+  set items [concat $items $run]
+  set previous [lindex $run end]
 }
 
 set reports {}
 for { set chain 0 } { $chain < $chains } { incr chain } {
   set partition [lindex [lindex $partitions [expr {$chain / $per_partition}]] 1]
   set port [expr {$chain % $per_partition}]
-  set items {}
-  set previous ""
   set latches 0
 
-  # west block runs, then the band run
-  foreach root [dict keys $west_runs] {
+  # west block runs ahead of the partition
+  set lead_runs {}
+  set tail_runs {}
+  foreach root $lead_roots {
+    lappend lead_runs [share [dict get $west_runs $root] $chain $chains]
+  }
+  foreach root $tail_roots {
     set run [share [dict get $west_runs $root] $chain $chains]
-    if { $run == {} } {
-      continue
-    }
-    if { $previous != "" } {
-      lappend items [lockup_latch $block $suffix $previous [lindex $run 0] "scan_lockup_${chain}_$latches"]
-      incr latches
-    }
-    set items [concat $items $run]
-    set previous [lindex $run end]
+    set half [expr {[llength $run] / 2}]
+    lappend lead_runs [lrange $run 0 [expr {$half - 1}]]
+    lappend tail_runs [lrange $run $half end]
   }
-  set run {}
-  foreach item [share $bands $chain $chains] {
-    lappend run [lindex $item 1]
+  set head {}
+  set previous ""
+  foreach run $lead_runs {
+    append_run $block $suffix $chain head previous latches $run
   }
-  if { $run != {} } {
-    if { $previous != "" } {
-      lappend items [lockup_latch $block $suffix $previous [lindex $run 0] "scan_lockup_${chain}_$latches"]
-      incr latches
-    }
-    set items [concat $items $run]
-    set previous [lindex $run end]
-  }
-
-  # partition entry
-  set tail [connect_series $block $items [port_net $block "scan_in\[$chain\]"]]
+  set tail [connect_series $block $head [port_net $block "scan_in\[$chain\]"]]
   if { $previous != "" } {
     set entry [lockup_latch $block $suffix $previous $partition "scan_lockup_${chain}_$latches"]
     incr latches
     set tail [connect_series $block [list $entry] $tail]
-    lappend items $entry
+    lappend head $entry
   }
   set scan_in [$partition findITerm "scan_in\[$port\]"]
   $scan_in disconnect
   $scan_in connect $tail
+
+  # partition exit, the band run, then the rest of the west block's runs on other clocks
+  # the netlist ties the partition's scan output to the port, so it gets a net of its own
   set scan_out [$partition findITerm "scan_out\[$port\]"]
-  if { [$scan_out getNet] == "NULL" } {
-    $scan_out connect [odb::dbNet_create $block "channel_scan_out_$chain"]
+  $scan_out disconnect
+  $scan_out connect [odb::dbNet_create $block "channel_scan_out_$chain"]
+  set run {}
+  foreach item [share $bands $chain $chains] {
+    lappend run [lindex $item 1]
   }
-  drive_port $block "scan_out\[$chain\]" [$scan_out getNet]
+  set rest {}
+  set first [lindex [concat $run {*}$tail_runs] 0]
+  if { $first != "" } {
+    # the partition has no CLK pin, and its chain runs on the bands' clock
+    lappend rest [lockup_latch $block $suffix $first $first "scan_lockup_${chain}_$latches"]
+    incr latches
+  }
+  set previous ""
+  append_run $block $suffix $chain rest previous latches $run
+  foreach tail_run $tail_runs {
+    append_run $block $suffix $chain rest previous latches $tail_run
+  }
+  set last [connect_series $block $rest [$scan_out getNet]]
+  drive_port $block "scan_out\[$chain\]" $last
+
+  set items [concat $head $rest]
   lappend reports $items
   set flops [expr {[llength $items] - $latches}]
-  puts "scan chain $chain: $flops top flops, $latches lockup latches, then [$partition getName] chain $port"
+  puts "scan chain $chain: $flops top flops, $latches lockup latches, [$partition getName] chain $port after [llength $head] of them"
 }
 foreach inst [$block getInsts] {
   if { [string match scan_lockup_* [$inst getName]] } {

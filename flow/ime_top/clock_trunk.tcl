@@ -1,0 +1,172 @@
+# the tree builder serves only the leaf nets set at the end, so the trunk is not buffered again
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [$site getHeight]
+set site_width [$site getWidth]
+set trunk_master [[ord::get_db] findMaster $::env(TRUNK_BUFFER)]
+set trunk_y [expr {[$core yMin] + $::env(TRUNK_ROW) * $row_height}]
+set clock_net [[$block findBTerm clk] getNet]
+
+# a trunk buffer inside a station's region joins it, since the legalizer keeps other cells out
+proc region_of { block x y } {
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if { $region == "NULL" } {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      if { $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax] } {
+        return $group
+      }
+    }
+  }
+  return "NULL"
+}
+
+proc trunk_buffer { block master name x y input } {
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set x [expr {round($x / $site_width) * $site_width}]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set group [region_of $block $x $y]
+  if { $group != "NULL" } {
+    $group addInst $inst
+  }
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block "${name}_clk"]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# repeaters at one pitch from x_from to x_to, the last one at x_to
+proc trunk_run { block master prefix x_from x_to y pitch input } {
+  set count [expr {max(1, round(abs($x_to - $x_from) / double($pitch)))}]
+  set net $input
+  for { set index 1 } { $index <= $count } { incr index } {
+    set x [expr {$x_from + ($x_to - $x_from) * $index / double($count)}]
+    set net [trunk_buffer $block $master "${prefix}_$index" $x $y $net]
+  }
+  return $net
+}
+
+# partitions west to east, with their clock pins
+set pins {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "ime_channel" } {
+    set iterm [$inst findITerm clk]
+    set box [$iterm getBBox]
+    lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] $iterm]
+  }
+}
+set pins [lsort -integer -index 0 $pins]
+set pitch [expr {([lindex $pins 1 0] - [lindex $pins 0 0]) / 2}]
+set balance [expr {([lindex $pins 0 0] + [lindex $pins end 0]) / 2}]
+
+# the top's own clock loads, taken off the port net before the trunk is built
+set loads {}
+foreach iterm [$clock_net getITerms] {
+  if { [[[$iterm getInst] getMaster] getName] != "ime_channel" } {
+    lappend loads $iterm
+  }
+}
+foreach item $pins {
+  [lindex $item 1] disconnect
+}
+# the lockup latches are held against repair, which is lifted while their clock pins move
+set held {}
+foreach iterm $loads {
+  set inst [$iterm getInst]
+  if { [$inst isDoNotTouch] } {
+    lappend held $inst
+    $inst setDoNotTouch 0
+  }
+  $iterm disconnect
+}
+
+# entry along the south band to the balance point
+set root [trunk_run $block $trunk_master clock_entry [$core xMin] $balance $trunk_y $pitch $clock_net]
+
+# binary trunk, every split at the midpoint of the pins below it
+set ::clock_leaves {}
+proc trunk_split { block master prefix x_from y pitch input members } {
+  global clock_leaves
+  if { [llength $members] == 1 } {
+    lassign [lindex $members 0] x iterm
+    set net [trunk_run $block $master $prefix $x_from $x $y $pitch $input]
+    $iterm connect $net
+
+    # the station's registers take a sibling of the last repeater, so the partition pin stays alone on its net
+    foreach driver [$net getITerms] {
+      if { [$driver isOutputSignal] } {
+        set feed [[[$driver getInst] findITerm A] getNet]
+      }
+    }
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set sibling [trunk_buffer $block $master "${prefix}_local" $x [expr {$y + $row_height}] $feed]
+
+    # a station's tree is far shallower than the partition's own, so its branch is lengthened by small buffers in series
+    set delay_master [[ord::get_db] findMaster $::env(TRUNK_DELAY_BUFFER)]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    for { set index 1 } { $index <= $::env(TRUNK_STATION_DELAY) } { incr index } {
+      set sibling [trunk_buffer $block $delay_master "${prefix}_delay$index" [expr {$x + $index * 2 * $site_width}] [expr {$y + $row_height}] $sibling]
+    }
+    lappend clock_leaves [list $x $sibling]
+    return
+  }
+  set split [expr {([lindex $members 0 0] + [lindex $members end 0]) / 2}]
+  set net [trunk_run $block $master $prefix $x_from $split $y $pitch $input]
+  set half [expr {[llength $members] / 2}]
+  trunk_split $block $master ${prefix}w $split $y $pitch $net [lrange $members 0 [expr {$half - 1}]]
+  trunk_split $block $master ${prefix}e $split $y $pitch $net [lrange $members $half end]
+}
+trunk_split $block $trunk_master clock_trunk $balance $trunk_y $pitch $root $pins
+
+# matched branch back to the west block, as long as one trunk branch and with as many repeaters
+set branch [expr {$balance - [lindex $pins 0 0]}]
+set west_x [expr {$balance - $branch}]
+set west_net $root
+set steps [expr {round($branch / double($pitch))}]
+for { set index 1 } { $index <= $steps } { incr index } {
+  set west_net [trunk_buffer $block $trunk_master "clock_west_$index" [expr {$balance - $index * $pitch}] $trunk_y $west_net]
+}
+
+# the partitions' registers sit some 200 ps below their pins at SS, so the west block's branch is delayed as the stations' are
+set delay_master [[ord::get_db] findMaster $::env(TRUNK_DELAY_BUFFER)]
+for { set index 1 } { $index <= $::env(TRUNK_WEST_DELAY) } { incr index } {
+  set west_net [trunk_buffer $block $delay_master "clock_west_delay$index" [expr {$west_x - $index * 2 * $site_width}] [expr {$trunk_y + $row_height}] $west_net]
+}
+
+# each top load hangs on the nearest leaf, the west block's on the matched branch
+set west_edge [expr {[$core xMin] + round($::env(WEST_BLOCK_WIDTH) * $dbu)}]
+foreach iterm $loads {
+  set x [lindex [[$iterm getInst] getLocation] 0]
+  if { $x < $west_edge } {
+    $iterm connect $west_net
+    continue
+  }
+  set best ""
+  foreach leaf $::clock_leaves {
+    if { $best == "" || abs([lindex $leaf 0] - $x) < abs([lindex $best 0] - $x) } {
+      set best $leaf
+    }
+  }
+  $iterm connect [lindex $best 1]
+}
+
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+
+set leaf_nets [list [$west_net getName]]
+foreach leaf $::clock_leaves {
+  lappend leaf_nets [[lindex $leaf 1] getName]
+}
+global_connect
+puts "clock trunk: balance point [format %.3f [expr {$balance / double($dbu)}]] um, pitch [format %.3f [expr {$pitch / double($dbu)}]] um, [llength $::clock_leaves] leaves and the west branch"
+
+# the tree builder below the leaves only
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets $leaf_nets -buf_list $::env(CTS_BUF_CELL)]
