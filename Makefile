@@ -18,3 +18,8 @@ standin-ime_channel: build/ime_channel/standin/views.done
 
 ci:
 	bash scripts/ci.sh
+
+# protocol models, outside CI (needs the rumur package)
+.PHONY: model
+model:
+	bash model/run.sh

@@ -453,8 +453,10 @@ Resets
    * - ``rst_n``
      - 32 ``clk`` cycles
      - Every core-domain register, the partitions, the spine, the key,
-       region and log registers. Host and scheduler handshakes are held low
-       from the cycle ``rst_n`` falls. In-flight requests and dirty check
+       region and log registers. Each partition and spine station has its
+       own reset synchronizer. The assertion reaches it at most two core
+       cycles after ``rst_n`` falls, and from then on its host and scheduler
+       handshakes are held low while the logic behind them is in reset. In-flight requests and dirty check
        bytes are lost. The register port answers with ``csr_error`` set and
        ``csr_rdata`` 0 while the core is in reset.
    * - ``reg_rst_n``

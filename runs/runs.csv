@@ -19,3 +19,21 @@ synth-5,16a72d1+,ime_channel,synth,44282,6399.1,-136,-107214.4,,,,"ROUND_STAGES 
 place-2,16a72d1+,ime_channel,3_3_place_gp,50075,7388.9,-208.1,-11202.7,28.6,,,ROUND_STAGES = 1; 50.3% of the core used; worst rst_n to host_req_ready through the test-mode bypass of the partition's own reset synchronizer; placed netlist proved equal to the RTL
 synth-6,16a72d1+,ime_channel,synth,43896,6367.2,4,-39916.5,,,,"ROUND_STAGES = 1; the reset timed from the clock edge in the flow; wns by the layout estimate, tns by timing without wires; SLVT 7.0% of cells"
 place-3,16a72d1+,ime_channel,3_3_place_gp,50041,7398.0,-68.5,-5820.2,26.8,,,"ROUND_STAGES = 1; 50.3% of the core used; worst now the XTS S-box stage (sub_state), before any repair; placed netlist proved equal to the RTL"
+top-synth-1,10fdbb2+,ime_top,synth,8266,1295.2,-57,-4403.3,,,,"partitions timed by the routed partition's abstract; wns by the layout estimate (tap_trst_n into the memory test's synchronizer), tns by timing without wires"
+top-place-1,10fdbb2+,ime_top,3_3_place_gp,,2779,-1582.9,-1810917.6,19.5,,,"stand-in partition views; stock timing-driven placement, which left some 10,000 buffers across the strip and west-block gates in the channels; func mode, worst u_spine.rec_chan to u_regs.err_count through gates pulled 390 um east"
+top-place-5,10fdbb2+,ime_top,3_3_place_gp,,2150,-975.1,-800527.4,54.1,395789,,"partition abstract; placer's rebuffering off, port buffers and lockup latches moved to their pins, repair in the placement hook; func mode, all misses from rst_n or to scan_out; global route overflows in the south band (port buffers pushed sideways)"
+top-place-7,10fdbb2+,ime_top,3_3_place_gp,,,-1386.2,-1491229.4,44.8,5095,,"port buffers fixed in two rows under their pins and stations in the south band only; overflow down to 5,095 tracks, but the legalizer fenced repair buffers out of the regions, and the scan hops into the bands missed by 137 ps"
+top-place-17,10fdbb2+,ime_top,3_3_place_gp,14886,2225.8,-1398.8,-638614.4,56.2,36,,"gates joined to their registers' regions, stations 60 um wide, repeaters at 80 um on the scan hops, repair in the functional view; func mode misses only rst_n assertion (to host/sched outputs, station and partition reset pins) and scan_out; all other ends met by placement estimate (-45.1 ps by global-route estimate); flow mode -1595.8 from scan_en; floorplan check 31 of 31"
+cts-1,2b3d06c+,ime_channel,4_1_cts,,,2.6,0.0,10.0,,,"ROUND_STAGES = 1; both corners, tree for the registers alone (-max_skew 60, clock wires estimated as M5), macro clock pins then joined to the nearest leaf nets; 130 ps edge and 258 ps latency at the staging macro's rclk, 894 hold buffers; replaced by cts-2"
+cts-2,2b3d06c+,ime_channel,4_1_cts,50579,7494.2,4.6,0.0,10.0,,,"ROUND_STAGES = 1; each macro on a buffer of its own fed from its nearest leaf buffer's input; register tree 188-191 ps at the slow corner, macro pins up to 222 ps; 369 hold buffers; figures after the repair that follows the tree"
+grt-1,2b3d06c+,ime_channel,5_1_grt,50839,7527.4,17.7,0.0,10.0,0,,"ROUND_STAGES = 1; tree nets above the leaves on M5-M6; first routes 2095 tracks over, none after 4 extra passes and after repair; 51.0% of the core used"
+route-1,2b3d06c+,ime_channel,5_route,50839,7527.4,,,,,0,"ROUND_STAGES = 1; detailed route clean after 5 passes (4661 markers at the first), 364,812 um of wire; fillers placed"
+final-1,2b3d06c+,ime_channel,6_final,50839,7527.4,19.6,0.0,8.5,0,0,"ROUND_STAGES = 1; GDS and views; one session a corner on extracted wires: slow 19.7/17.1, typical 145.0/6.1, fast 195.4/0.3 ps setup/hold without input drivers"
+signoff-1,2b3d06c+,ime_channel,signoff,50839,7470.5,-317.1,-797198.0,8.9,,0,"ROUND_STAGES = 1; FAIL: slack (rst_n through the consensus term of the reset bypass, 6734 endpoints at SS), ir 1.50% at the tag macro, structure (unlisted unread host_req_addr[5:0] and constant evt_data[31:28]), gatesim test=ordering on the synthesized and final netlists, mutants (bench fails on the RTL as Yosys reads it), record; worst setup without the reset +35.7 ps"
+final-2,2b3d06c+,ime_channel,4_1_cts,50635,7493.4,4.5,0.0,10.0,,,"ROUND_STAGES = 1; from the power grid on: macro M5 straps at 1.08 um, reset bypass rebuilt as AO22 before repair; register tree 192-197 ps, macro pins up to 236 ps; 386 hold buffers"
+final-2,2b3d06c+,ime_channel,5_1_grt,50865,7521.7,11.3,0.0,11.0,0,,"ROUND_STAGES = 1; no overflow after the extra passes; 51.0% of the core used"
+final-2,2b3d06c+,ime_channel,6_final,50865,7521.7,13.2,0.0,9.5,0,0,"ROUND_STAGES = 1; detailed route clean, 363,592 um of wire; one session a corner on extracted wires: slow 13.2/8.9, typical 149.5/8.1, fast 202.5/0.4 ps setup/hold without input drivers"
+top-place-21,10fdbb2+,ime_top,3_3_place_gp,15971,2197.5,-1151.5,-1561288.8,56.3,489,,"final placement of this round, on the partition abstract of 22:05; func mode by placement estimate; misses only rst_n assertion into west-block data through one shared reset inverter that the placer left at x = 655 um (200 ends) and scan_out of channels 2 to 7 (12 ends, -619 ps); every other end met, also by global-route estimate; capture -619 (scan_out) and -127 (scan-entry clear to station 7); shift +611; flow mode -2019 from scan_en; floorplan check 31 of 31"
+top-clock-1,10fdbb2+,ime_top,cts-trial,,,,,,,,"clock trunk script tried on the legalized top-place-21 outside the flow, tree builder on the leaf nets only; partition pins within 6 ps at SS (959 to 965 ps) and FF (600 to 605 ps); with one BUFx2 after the west branch and two after each station sibling, the top's clk registers and the partitions' registers (by the abstract's clock tree path) lie within 99 ps at SS and 82 ps at FF, against 174 ps with the trunk alone"
+top-place-27,2d97b17+,ime_top,3_3_place_gp,16332,2252.2,-746.6,-48159.0,12.8,196,,"stations with their own reset synchronizer and test_mode copy; reset gates copied per region from the rst_n net (no west-block end misses), every chain ends on west-block reg_clk registers beside scan_out with both long hops on reg_clk lockups, electrical repair rerun for the scan enable; func and mbist miss only rst_n assertion under its one-period bound (216 ends: host and scheduler valid and ready of channels 2 to 7, partition rst_n pins 3 to 7, stations 4 to 7); every other end met by +68.9 ps; capture +68.9, shift +637.3 (removal -13.3 from reg_rst_n with ideal clocks); flow -746.6 from rst_n; floorplan check 31 of 31; placed checks still fail on STA-3793 (tied chan_id) and STA-3582 (crossing bound ending at a lockup)"
+signoff-2,2b3d06c+,ime_channel,signoff,50865,7464.8,24.3,0.0,9.2,,0,"ROUND_STAGES = 1; layout of final-2; FAIL: ir 0.558% at the tag macro (from 1.50%), mutants (bench fails on the RTL as Yosys reads it); slack, gatesim, structure, drc, lvs, routing, equiv, clocks and the rest pass; figures written with --record"
