@@ -37,3 +37,4 @@ top-place-21,10fdbb2+,ime_top,3_3_place_gp,15971,2197.5,-1151.5,-1561288.8,56.3,
 top-clock-1,10fdbb2+,ime_top,cts-trial,,,,,,,,"clock trunk script tried on the legalized top-place-21 outside the flow, tree builder on the leaf nets only; partition pins within 6 ps at SS (959 to 965 ps) and FF (600 to 605 ps); with one BUFx2 after the west branch and two after each station sibling, the top's clk registers and the partitions' registers (by the abstract's clock tree path) lie within 99 ps at SS and 82 ps at FF, against 174 ps with the trunk alone"
 top-place-27,2d97b17+,ime_top,3_3_place_gp,16332,2252.2,-746.6,-48159.0,12.8,196,,"stations with their own reset synchronizer and test_mode copy; reset gates copied per region from the rst_n net (no west-block end misses), every chain ends on west-block reg_clk registers beside scan_out with both long hops on reg_clk lockups, electrical repair rerun for the scan enable; func and mbist miss only rst_n assertion under its one-period bound (216 ends: host and scheduler valid and ready of channels 2 to 7, partition rst_n pins 3 to 7, stations 4 to 7); every other end met by +68.9 ps; capture +68.9, shift +637.3 (removal -13.3 from reg_rst_n with ideal clocks); flow -746.6 from rst_n; floorplan check 31 of 31; placed checks still fail on STA-3793 (tied chan_id) and STA-3582 (crossing bound ending at a lockup)"
 signoff-2,2b3d06c+,ime_channel,signoff,50865,7464.8,24.3,0.0,9.2,,0,"ROUND_STAGES = 1; layout of final-2; FAIL: ir 0.558% at the tag macro (from 1.50%), mutants (bench fails on the RTL as Yosys reads it); slack, gatesim, structure, drc, lvs, routing, equiv, clocks and the rest pass; figures written with --record"
+top-place-28,4bda755,ime_top,3_3_place_gp,,,69.6,0.0,12.8,,,"reset assertion bounded at two core periods across the strip (it reaches the far partitions and stations in about 870 ps); func, capture and mbist +69.6 ps setup, +12.8 ps hold; shift +637.7 ps setup, -13.3 ps hold (reg_rst_n removal, ideal clocks); 85.2% of the core used; placed check still fails on two timer warnings"
