@@ -104,6 +104,10 @@ build/%/equiv/passed: build/%/flow/placed.done
 $(addprefix signoff-design-,$(LEVELS)): signoff-design-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out build/signoff-ci/$*
 
+# mutants once, at the top: the partition runs the same bench on the same RTL
+signoff-mutants-ime_top:
+	$(SIGNOFF) run signoff/ime_top.toml --only lock,mutants -j 4 --out build/signoff-ci/ime_top-mutants
+
 early-ime_channel: build/ime_channel/flow/placed.done
 	$(SIGNOFF) run signoff/ime_channel.toml --early build/ime_channel/flow/placed.def
 
@@ -193,7 +197,7 @@ timing-placed-ime_top: build/ime_top/flow/timing.done
 
 groute-ime_top: build/ime_top/groute/routed.done
 
-.PHONY: timing-placed-ime_top groute-ime_top
+.PHONY: timing-placed-ime_top groute-ime_top signoff-mutants-ime_top
 
 # pictures of the partition, placed and routed
 OPENROAD ?= openroad
