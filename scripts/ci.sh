@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 steps=(
   "signoff-design-ime_channel"
   "signoff-design-ime_top"
+  "signoff-mutants-ime_top"
   "place-ime_channel"
   "equiv-ime_channel"
   "early-ime_channel"
