@@ -20,25 +20,28 @@ from the synthesized area.
 
    * - Item
      - Area (um2)
-   * - standard cells, synthesized
-     - 4,400
+   * - standard cells, synthesized (``ROUND_STAGES = 1``)
+     - 6,370
    * - standard cells after 10% growth through scan, tree and repair
-     - 4,840
+     - 7,010
    * - ``fakeram_256x128``, 16.72 x 84.0
      - 1,404
    * - two ``fakeregfile_128x64``, 8.36 x 33.6
      - 562
    * - ``fakeram7_64x28``, 14.63 x 6.0
      - 88
-   * - taps and end caps, about 1,400 cells
+   * - taps and end caps
      - 40
    * - total
-     - 6,934
+     - 9,104
 
-The core is 2,592 sites by 344 rows, 139.97 x 92.88 um or 13,000 um2, which
-gives 53% for the total above. At the upper growth of 24% the same core is
-at 58%. The die adds 0.216 um at the sides and 0.27 um at the top and bottom,
-so it is 140.4 x 93.42 um.
+At 53% the total needs a core of about 17,200 um2. The core is 3,112 sites by
+414 rows, 168.05 x 111.78 um or 18,780 um2, which leaves room for the upper
+growth of 24% (54%). The die adds 0.216 um at the sides and 0.27 um at the top
+and bottom, so it is 168.48 x 112.32 um. The plan's 140 x 93 um outline was
+sized for 4,400 um2 of cells, and the partition as built came to 80.7% of it
+after placement, so the outline grew with the synthesized area. The routed
+partition (run signoff-2) uses 51.0% of its core.
 
 The floorplan check fails once placement fills more than 60% of the core,
 which marks a netlist that has outgrown the outline. Kept at 53% with the same
@@ -364,14 +367,15 @@ polarity of each element and of the chain output.
    * - top
      - 16
      - a sixteenth of the top's scan flops, then a partition chain
-     - 3 a chain
+     - 4 a chain
 
-A top chain is a share of the west block's ``reg_clk`` flops, a lockup
-latch, a share of its ``clk`` flops, a lockup latch on the hop into the
-bands, a share of the band flops in order from west to east, a lockup latch
-at the partition entry and then one partition chain. Chain 2c + k ends in
-chain k of channel c and leaves on ``scan_out[2c + k]``. The lockup latch is
-a DLLx1 on the clock of the flop before it, transparent while that clock is
+A top chain starts at ``scan_in`` with its share of the west block's ``clk``
+flops and half its share of the ``reg_clk`` flops, passes a lockup latch into
+one partition chain, a lockup latch into its share of the band flops, a lockup
+latch on ``reg_clk``, and ends on the other half of its ``reg_clk`` share in
+the west block beside its ``scan_out`` pin, so no output pin is driven from
+across the strip. Chain 2c + k holds chain k of channel c. A lockup latch is a
+DLLx1 on the clock of the flop before it, transparent while that clock is
 low. Shares differ by one flop at most for each clock and area, so the chains
 differ by a few flops, far inside the 2% that is allowed.
 
@@ -390,7 +394,7 @@ chain is given to the check of the top, since the abstract does not show it.
      - Partition
      - Top
    * - die size
-     - 140 x 93 um within 3%
+     - 168.5 x 112.3 um within 3%
      - 1,449 x 125 um within 3%
    * - utilization
      - 40 to 60% after placement
