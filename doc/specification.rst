@@ -253,15 +253,18 @@ cells (0.13 um2), about 4,400 um2, growing by 8 to 24% through scan, the
 clock tree and repair to 4,800 to 5,500 um2. The four macros add 2,054 um2
 (1,404 + 88 + 2 x 281). At the required 53% utilization (cells, taps and
 macros over the core) the core needs 12,800 to 14,200 um2, about
-140 x 93 um at 3:2. The 84 um data macro then fits the height with rows above
-and below it. The outline is set from the routed area at RTL freeze.
+140 x 93 um at 3:2. The partition as built synthesizes to 6,370 um2 at
+``ROUND_STAGES = 1``, so the outline is 168.5 x 112.3 um, still 3:2 (the
+derivation is in :doc:`floorplan`). The 84 um data macro fits the height with
+rows above and below it. The outline is set again from the routed area at RTL
+freeze.
 
 The top is one row: a west block of about 35 um, then the eight partitions
-with 8 um channels, which gives ``35 + 8 * 140 + 7 * 8 = 1,211`` um plus edge
-margins, about 1,230 um. Bands of about 6 um above and below the row carry
+with 8 um channels, which gives ``35 + 8 * 168.5 + 7 * 8 = 1,439`` um plus
+edge margins, 1,449 um. Bands of about 6 um above and below the row carry
 the spine, the clock trunk and the top's repeaters, because M7 runs
 vertically and M8 carries power, so the top has no horizontal signal layer
-over a partition. The die is about 1,230 x 105 um, near 12:1. Partitions
+over a partition. The die is 1,449 x 125 um, near 12:1. Partitions
 route on M1 to M6 with M6 power pins, the top on M1 to M7, and M8 and M9
 carry the power mesh under the bumps. The detailed plan is in
 :doc:`floorplan`.
@@ -283,7 +286,7 @@ Power
 -----
 
 Bumps sit on a 50 um grid with VDD and VSS alternating, so only two bump rows
-land on the 105 um strip and each VDD bump feeds about 5,000 um2 at roughly
+land on the 125 um strip and each VDD bump feeds about 5,000 um2 at roughly
 2 W/mm2. Static drop is limited to 3% at 1.25 times the power of every
 channel running encrypted partial writes. Drop scales with power, so at the
 workload's own power the limit is ``3 / 1.25 = 2.4%``, shared as 0.5% inside
