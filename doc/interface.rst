@@ -181,7 +181,9 @@ Encryption
   zero-extended and little-endian (byte 0 holds bits ``[7:0]``), enciphered
   with AES-128 under the tweak key. Block ``j`` of the line (beat ``j``) uses
   the tweak multiplied by alpha to the power ``j``. AES input byte ``n`` of
-  FIPS-197 (Advanced Encryption Standard) is byte ``n`` of the beat. Data
+  FIPS-197 (Advanced Encryption Standard) is byte ``n`` of the beat, and AES
+  key byte ``n`` is bits ``[8n+7:8n]`` of the 128-bit key that the staging
+  words form. Data
   are encrypted first and then protected, so check bytes cover ciphertext.
 
 Request outcomes
