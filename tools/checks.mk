@@ -51,7 +51,7 @@ MBIST_NETLISTS ?= $(RESET_NETLISTS_ime_top)
 gate_sim = cd $(1) && timeout $(SIM_TIMEOUT) $(POPPY) sim -f $(2) --top $(3) --seed $(SIM_SEED) --timescale 1ns/1ps -nospecify > sim.log 2>&1; \
 	status=$$?; tail -5 sim.log; test $$status -eq 0 && grep -q "check passed" sim.log && ! grep -q "^ERROR" sim.log
 
-sim_list = { echo -f $(abspath $(CHECK_DIR))/cells.f; for file in $(1); do echo $(abspath $$file); done; }
+sim_list = { echo -f $(abspath $(CHECK_DIR))/cells.f; echo +incdir+$(abspath tests/cases); for file in $(1); do echo $(abspath $$file); done; }
 
 # scan: shift every chain end to end, then compare dumps after two keys
 stitch_report_ime_channel ?= $(call flow_work,ime_channel)/reports/asap7/ime_channel/base/scan_chains.rpt
