@@ -3,8 +3,9 @@
 source /opt/signoff/sdc.tcl
 
 # clock
+set shift_period 10000.0
 if {$ime_mode eq "shift"} {
-  set clk_period 10000.0
+  set clk_period $shift_period
 } else {
   set clk_period 1000.0
 }
@@ -104,5 +105,7 @@ set_output_delay {*}$clk_mean -min 0 [get_ports scan_out*]
 
 if {$ime_mode eq "flow"} {
   # test mode changes only with the clocks stopped, and every sign-off mode holds it by case analysis
-  set_false_path -from [get_ports test_mode]
+  # its loads, the reset synchronizer's bypass among them, are still bounded by a shift period
+  set_max_delay $shift_period -ignore_clock_latency -from [get_ports test_mode]
+  set_false_path -hold -from [get_ports test_mode]
 }

@@ -40,7 +40,8 @@ export PIN_EDGE_GAP = 2.0
 # macro placement
 export MACRO_PLACE_HALO = 1.08 1.08
 export MACRO_ROWS_HALO_X = 1.08
-export MACRO_ROWS_HALO_Y = 1.08
+# the macro grid covers the halo too, so at 1.62 um the tag macro reaches two M6 straps of each supply
+export MACRO_ROWS_HALO_Y = 1.62
 
 # taps
 export TAPCELL_TCL = $(CHANNEL_FLOW)/tapcell.tcl
@@ -63,7 +64,6 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # repair
-export PRE_RESIZE_TCL = $(CHANNEL_FLOW)/reset_mux.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # clock tree
