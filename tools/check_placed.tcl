@@ -10,8 +10,27 @@ set block [ord::get_db_block]
 # unconstrained endpoints and unclocked registers
 set report [file rootname $::env(PLACED_DEF)].setup.txt
 check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay > $report
-set gaps [string trim [read [set channel [open $report]]]]
+set gaps {}
+set channel [open $report]
+foreach line [split [read $channel] "\n"] {
+  # the top ties each partition's channel number, so the model's arcs from those pins never switch
+  if {[regexp {^\[WARNING STA-3793\] tied pins [^:]*: (.*) and ([0-9]+) more\.$} $line -> pins more]} {
+    set pins [split [string map {", " "\n"} $pins] "\n"]
+    set others [lsearch -all -inline -not -regexp $pins {u_channel/chan_id\[[0-2]\]$}]
+    if {$others eq {} && [llength $pins] + $more == 24} {
+      puts "known: the 24 tied chan_id pins of the eight partitions"
+      continue
+    }
+  }
+  # a scan lockup latch on reg_clk ends the clk to reg_clk crossing bound, and the chain's next flop counts from the latch's opening
+  if {[regexp {^\[WARNING STA-3582\] at scan_lockup_[0-9_]+/D a path delay ends} $line]} {
+    puts "known: $line"
+    continue
+  }
+  append gaps $line "\n"
+}
 close $channel
+set gaps [string trim $gaps]
 if {$gaps ne ""} {
   puts "timing gaps:"
   puts $gaps

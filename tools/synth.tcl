@@ -53,6 +53,13 @@ read_sdc -read_dir /opt/signoff constraints/$level/flow.sdc
 
 # the flow hangs the scan flops' enable on this unit's output, which nothing reads before scan insertion
 set_dont_touch [get_cells u_scan_clear]
+# the reset synchronizers keep their bypass cell as written, without a consensus term from the pin to the resets
+set reset_syncs [get_cells -hierarchical *reset_sync]
+puts "reset synchronizers kept: [llength $reset_syncs]"
+if {[llength $reset_syncs] == 0} {
+  error "no reset synchronizer found to keep"
+}
+set_dont_touch $reset_syncs
 
 synthesize -effort medium -stages $out/stages
 
