@@ -85,6 +85,17 @@ if { $ideal } {
 
 # spread of the late arrival over every register clock pin
 set pins [all_registers -clock_pins -clock $clock_name]
+# a hardened partition's pin is no sink: its own tree is measured with the hierarchy
+if { [info exists ::env(CHECK_EXCLUDE_CELLS)] && $::env(CHECK_EXCLUDE_CELLS) ne "" } {
+  set kept {}
+  foreach pin $pins {
+    if { [get_property [get_cells -of_objects $pin] ref_name] ni $::env(CHECK_EXCLUDE_CELLS) } {
+      lappend kept $pin
+    }
+  }
+  puts "[expr {[llength $pins] - [llength $kept]}] clock pins of $::env(CHECK_EXCLUDE_CELLS) left out"
+  set pins $kept
+}
 if { [llength $pins] == 0 } {
   fail "no register clock pins on $clock_name"
 }

@@ -98,7 +98,6 @@ set_output_delay {*}$tck_mean -min 0 [get_ports tap_tdo]
 # scan ports
 # the chains pass through both core domains, and a hop onto reg_clk is a crossing bounded below, so the ports count from clk alone
 set scan_budget [expr {0.4 * $clk_period}]
-set reg_scan_budget [expr {0.4 * $reg_clk_period}]
 set_input_delay {*}$clk_mean -max $scan_budget [get_ports {scan_in* scan_en test_mode}]
 set_input_delay {*}$clk_mean -min 0 [get_ports {scan_in* scan_en test_mode}]
 set_output_delay {*}$clk_mean -max $scan_budget [get_ports scan_out*]
@@ -107,18 +106,20 @@ set_output_delay {*}$clk_mean -min 0 [get_ports scan_out*]
 # resets
 switch $ime_mode {
   shift {
-    set_input_delay {*}$clk_mean -max $scan_budget [get_ports rst_n]
-    set_input_delay {*}$clk_mean -min 0 [get_ports rst_n]
-    set_input_delay {*}$reg_clk_mean -max $reg_scan_budget [get_ports reg_rst_n]
-    set_input_delay {*}$reg_clk_mean -min 0 [get_ports reg_rst_n]
+    # in test mode both pins drive the resets straight through the synchronizers' bypass,
+    # and the tester changes them only with the clocks stopped, so they are bounded by a shift period
+    set_input_delay -clock clk 0 [get_ports rst_n]
+    set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
+    set_max_delay $shift_period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+    set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
   }
   func -
   mbist -
   flow {
     # both resets are asserted at any time and released through their synchronizers
-    # the bound runs from the pin itself, so the ports carry no outside delay
-    set_input_delay {*}$clk_mean 0 [get_ports rst_n]
-    set_input_delay {*}$reg_clk_mean 0 [get_ports reg_rst_n]
+    # the bound runs from the pin itself, so the ports carry no outside delay and no reference to the tree's arrival
+    set_input_delay -clock clk 0 [get_ports rst_n]
+    set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
     # the core reset crosses up to 1.3 mm to the far partitions and stations, so its assertion gets two periods.
     # every port is gated by the synchronizer of the logic behind it, so gating and reset start together wherever the edge arrives.
     set_max_delay [expr {2 * $clk_period}] -ignore_clock_latency -from [get_ports rst_n]

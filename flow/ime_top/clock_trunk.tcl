@@ -63,7 +63,7 @@ foreach inst [$block getInsts] {
   }
 }
 set pins [lsort -integer -index 0 $pins]
-set pitch [expr {([lindex $pins 1 0] - [lindex $pins 0 0]) / 2}]
+set pitch [expr {([lindex $pins 1 0] - [lindex $pins 0 0]) / $::env(TRUNK_HOPS_PER_STEP)}]
 set balance [expr {([lindex $pins 0 0] + [lindex $pins end 0]) / 2}]
 
 # the top's own clock loads, taken off the port net before the trunk is built
@@ -108,10 +108,15 @@ proc trunk_split { block master prefix x_from y pitch input members } {
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
     set sibling [trunk_buffer $block $master "${prefix}_local" $x [expr {$y + $row_height}] $feed]
 
-    # a station's tree is far shallower than the partition's own, so its branch is lengthened by small buffers in series
+    # a station's tree is far shallower than the partition's own, so its branch is lengthened by small buffers in series,
+    # as many as that station needs, west to east
     set delay_master [[ord::get_db] findMaster $::env(TRUNK_DELAY_BUFFER)]
     set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-    for { set index 1 } { $index <= $::env(TRUNK_STATION_DELAY) } { incr index } {
+    set delays [lindex $::env(TRUNK_STATION_DELAYS) [llength $clock_leaves]]
+    if { $delays eq "" } {
+      utl::error FLW 60 "TRUNK_STATION_DELAYS has no entry for station [llength $clock_leaves]"
+    }
+    for { set index 1 } { $index <= $delays } { incr index } {
       set sibling [trunk_buffer $block $delay_master "${prefix}_delay$index" [expr {$x + $index * 2 * $site_width}] [expr {$y + $row_height}] $sibling]
     }
     lappend clock_leaves [list $x $sibling]
@@ -167,6 +172,11 @@ foreach leaf $::clock_leaves {
 }
 global_connect
 puts "clock trunk: balance point [format %.3f [expr {$balance / double($dbu)}]] um, pitch [format %.3f [expr {$pitch / double($dbu)}]] um, [llength $::clock_leaves] leaves and the west branch"
+
+# the register and test clocks get ordinary trees from their ports
+foreach port {reg_clk tck} {
+  lappend leaf_nets [[[$block findBTerm $port] getNet] getName]
+}
 
 # the tree builder below the leaves only
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets $leaf_nets -buf_list $::env(CTS_BUF_CELL)]

@@ -12,8 +12,18 @@ export SDC_FILE ?= $(PROJECT_ROOT)/constraints/ime_top/flow.sdc
 # hardened partition, placed as a macro from its abstract
 export CHANNEL_LEF ?= $(PROJECT_ROOT)/build/ime_channel/abstract/ime_channel.lef
 export CHANNEL_LIB ?=
+export CHANNEL_LIB_FAST ?=
+export CHANNEL_GDS ?= $(PROJECT_ROOT)/build/ime_channel/flow/results/asap7/ime_channel/base/6_final.gds
 export ADDITIONAL_LEFS = $(CHANNEL_LEF)
 export ADDITIONAL_LIBS = $(CHANNEL_LIB)
+export ADDITIONAL_GDS = $(CHANNEL_GDS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners, the partition by its view of each
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(CHANNEL_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CHANNEL_LIB_FAST)
+export LAYER_PARASITICS_FILE = $(CHANNEL_FLOW)/rc.tcl
 
 # floorplan
 export DIE_AREA = 0 0 1449.144 125.28
@@ -62,15 +72,26 @@ export TOP_HOP_PITCH = 80
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
+# repair
+export HOLD_SLACK_MARGIN = 10
+
 # clock tree: the core clock trunk by hand, the tree builder below its leaves
 export PRE_CTS_TCL = $(TOP_FLOW)/clock_trunk.tcl
 export TRUNK_BUFFER = BUFx12f_ASAP7_75t_R
+export TRUNK_HOPS_PER_STEP = 2
 export TRUNK_ROW = 12
 export TRUNK_DELAY_BUFFER = BUFx2_ASAP7_75t_R
-export TRUNK_STATION_DELAY = 2
-export TRUNK_WEST_DELAY = 1
+# delay buffers after each station's sibling, west to east, and after the west branch, from the arrivals of run top-clock-2
+export TRUNK_STATION_DELAYS = 3 4 5 3 7 7 7 7
+export TRUNK_WEST_DELAY = 2
 export CTS_BUF_CELL = BUFx4_ASAP7_75t_R
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(CHANNEL_FLOW)/pre_grt.tcl
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl

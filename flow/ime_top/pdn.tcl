@@ -25,7 +25,8 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # partition M6 pins to M7
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells ime_channel -halo 0
+# the core grid stops 0.6 um short of each partition, so that its straps and vias leave room to the pins along the edges
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells ime_channel -halo 0.6
 add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch 0.114

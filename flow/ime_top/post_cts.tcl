@@ -1,0 +1,20 @@
+# port budgets count from the tree as built
+set ::clock_tree_built 1
+source $::env(IME_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+repair_timing_helper
+
+# the port feedthroughs into the partitions need more hold buffers than the default share of the cell count
+repair_timing -hold -hold_margin 10 -max_buffer_percent 50 -verbose
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_skew
+report_tns
+report_worst_slack -max
+report_worst_slack -min
