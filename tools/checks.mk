@@ -11,10 +11,12 @@ CHANNELS := 0 1 2 3 4 5 6 7
 	$(addprefix check-skew-,$(LEVELS)) check-skew-hierarchy check-flat-timing check-mbist-ime_top checks
 
 # the layout each check reads, routed once it exists, placed until then
-check_db = $(firstword $(wildcard $(call flow_results,$(1))/6_final.odb) $(call flow_results,$(1))/3_3_place_gp.odb)
-check_spef = $(call flow_results,$(1))/6_final.spef
-ROUTED_ime_channel = $(wildcard $(call flow_results,ime_channel)/6_final.odb)
-ROUTED_ime_top = $(wildcard $(call flow_results,ime_top)/6_final.odb)
+# the top's routed layout is the one after its hold repair, where that exists
+final_results = $(firstword $(foreach variant,eco base,$(if $(wildcard $(call flow_work,$(1))/results/asap7/$(1)/$(variant)/6_final.odb),$(call flow_work,$(1))/results/asap7/$(1)/$(variant))) $(call flow_results,$(1)))
+check_db = $(firstword $(wildcard $(call final_results,$(1))/6_final.odb) $(call flow_results,$(1))/3_3_place_gp.odb)
+check_spef = $(call final_results,$(1))/6_final.spef
+ROUTED_ime_channel = $(wildcard $(call final_results,ime_channel)/6_final.odb)
+ROUTED_ime_top = $(wildcard $(call final_results,ime_top)/6_final.odb)
 
 # cell models for gate-level runs, one copy for each threshold, outside the repository
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -101,6 +103,7 @@ SKEW_CORNERS := SS FF
 no_empty_match = ! grep -E "STA-[0-9]+\].*(not found|does nothing)"
 skew_budget_ime_channel := 80
 skew_budget_ime_top := 100
+skew_exclude_ime_top := ime_channel
 
 # clock skew of one level from its own layout, with ideal clocks and no parasitics until it is routed
 $(addprefix check-skew-,$(LEVELS)): check-skew-%:
@@ -108,7 +111,7 @@ $(addprefix check-skew-,$(LEVELS)): check-skew-%:
 	rm -f $(CHECK_DIR)/$*/skew.log
 	$(foreach corner,$(SKEW_CORNERS),CHECK_DB=$(call check_db,$*) CHECK_CORNER=$(corner) SKEW_BUDGET_PS=$(skew_budget_$*) \
 		CHECK_LIBS="$(call corner_libs,$(corner)) $(if $(filter ime_top,$*),$(CHANNEL_VIEW_LIB_$(corner)))" \
-		CHECK_SDC=constraints/$*/func.sdc \
+		CHECK_SDC=constraints/$*/func.sdc CHECK_EXCLUDE_CELLS="$(skew_exclude_$*)" \
 		$(if $(ROUTED_$*),CHECK_SPEF=$(call check_spef,$*),CHECK_IDEAL=1) \
 		$(LAYPNR) -exit scripts/clock_skew.tcl >> $(CHECK_DIR)/$*/skew.log 2>&1 || status=1;) \
 	grep -h "clock skew\|FAIL\|clock pins" $(CHECK_DIR)/$*/skew.log; test -z "$$status" && $(no_empty_match) $(CHECK_DIR)/$*/skew.log && test $$(grep -c "^pass: clock skew" $(CHECK_DIR)/$*/skew.log) -eq $(words $(SKEW_CORNERS))

@@ -11,6 +11,7 @@ RTL_FILES := rtl/ime_pkg.sv $(filter-out rtl/ime_pkg.sv,$(sort $(wildcard rtl/*.
 # the partition's views for the top's synthesis: the abstract once it is written, else the stand-in from global placement
 CHANNEL_LEF ?= $(firstword $(wildcard build/ime_channel/abstract/ime_channel.lef build/ime_channel/standin/ime_channel.lef))
 CHANNEL_LIB ?= $(firstword $(wildcard build/ime_channel/abstract/*slow*.lib build/ime_channel/standin/ime_channel.lib))
+CHANNEL_LIB_FAST ?= $(firstword $(wildcard build/ime_channel/abstract/*fast*.lib build/ime_channel/standin/ime_channel.lib))
 
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 STD_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
@@ -53,7 +54,8 @@ flow_vars = DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
 	$(level_vars_$(1))
 
 # the top places the partition from the same views that its synthesis read
-level_vars_ime_top = CHANNEL_LEF=$(abspath $(CHANNEL_LEF)) CHANNEL_LIB=$(abspath $(CHANNEL_LIB))
+level_vars_ime_top = CHANNEL_LEF=$(abspath $(CHANNEL_LEF)) CHANNEL_LIB=$(abspath $(CHANNEL_LIB)) \
+	CHANNEL_LIB_FAST=$(abspath $(CHANNEL_LIB_FAST))
 level_libs_ime_top = $(CHANNEL_LIB)
 
 flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(call flow_vars,$(1)) \
@@ -100,19 +102,26 @@ build/%/equiv/passed: build/%/flow/placed.done
 	cd $(call equiv_dir,$*) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 $(call equiv_dir,$*)/eqcheck.log; exit $$status
 	touch $@
 
-# sign-off runs
-$(addprefix signoff-design-,$(LEVELS)): signoff-design-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out build/signoff-ci/$*
+# sign-off runs, with the cores shared out so that CI can run them side by side
+# coverage only at the top: the partition runs the same bench on the same RTL
+# five cores at the top let the coverage build start beside the bench's, since a wide run starts once one core is free
+signoff_checks_ime_channel := lock,design,bench
+signoff_checks_ime_top := lock,design,bench,coverage
+signoff_cores_ime_channel := 3
+signoff_cores_ime_top := 5
 
-# mutants once, at the top: the partition runs the same bench on the same RTL
+$(addprefix signoff-design-,$(LEVELS)): signoff-design-%:
+	$(SIGNOFF) run signoff/$*.toml --only $(signoff_checks_$*) -j $(signoff_cores_$*) --out build/signoff-ci/$*
+
+# mutants once, at the top, for the same reason
 signoff-mutants-ime_top:
 	$(SIGNOFF) run signoff/ime_top.toml --only lock,mutants -j 4 --out build/signoff-ci/ime_top-mutants
 
 early-ime_channel: build/ime_channel/flow/placed.done
-	$(SIGNOFF) run signoff/ime_channel.toml --early build/ime_channel/flow/placed.def
+	$(SIGNOFF) run signoff/ime_channel.toml --early build/ime_channel/flow/placed.def -j 4
 
 early-ime_top: build/ime_top/synth/netlist.done
-	$(SIGNOFF) run signoff/ime_top.toml --early build/ime_top/synth/ime_top.v
+	$(SIGNOFF) run signoff/ime_top.toml --early build/ime_top/synth/ime_top.v -j 4
 
 $(addprefix validate-,$(LEVELS)): validate-%:
 	$(SIGNOFF) validate signoff/$*.toml
@@ -132,24 +141,53 @@ endif
 CHANNEL_RESULTS := $(call flow_results,ime_channel)
 CHANNEL_LOGS := $(call flow_logs,ime_channel)
 
-.PHONY: cts-ime_channel grt-ime_channel route-ime_channel final-ime_channel abstract-ime_channel
+.PHONY: $(foreach stage,cts grt route final,$(addprefix $(stage)-,$(LEVELS)))
 
 # they start from the checked placement as it stands, and do not remake it
-cts-ime_channel:
-	test -f build/ime_channel/flow/placed.done
-	$(call flow_make,ime_channel) cts
-	grep -h "worst slack\|^tns\|skew" $(CHANNEL_LOGS)/4_1_cts.log | tail -8
+$(addprefix cts-,$(LEVELS)): cts-%:
+	test -f build/$*/flow/placed.done
+	$(call flow_make,$*) cts
+	grep -h "worst slack\|^tns\|skew" $(call flow_logs,$*)/4_1_cts.log | tail -8
 
-grt-ime_channel: cts-ime_channel
-	$(call flow_make,ime_channel) grt
-	grep -ih "overflow" $(CHANNEL_LOGS)/5_1_grt.log | tail -4
+$(addprefix grt-,$(LEVELS)): grt-%: cts-%
+	$(call flow_make,$*) grt
+	grep -ih "overflow" $(call flow_logs,$*)/5_1_grt.log | tail -4
 
-route-ime_channel: grt-ime_channel
-	$(call flow_make,ime_channel) route
-	grep -h "Number of violations\|Total wire length" $(CHANNEL_LOGS)/5_2_route.log | tail -3
+$(addprefix route-,$(LEVELS)): route-%: grt-%
+	$(call flow_make,$*) route
+	grep -h "Number of violations\|Total wire length" $(call flow_logs,$*)/5_2_route.log | tail -3
 
-final-ime_channel: route-ime_channel
-	$(call flow_make,ime_channel) finish
+$(addprefix final-,$(LEVELS)): final-%: route-%
+	$(call flow_make,$*) finish
+
+# hold repair on the routed top against sign-off's own parasitics and reference pins, in a flow variant of its own
+# sign-off judges the layout before the repair (variant base) to give them; its slack check may fail there
+TOP_ECO := build/ime_top/eco
+TOP_RESULTS := $(call flow_results,ime_top)
+TOP_ECO_RESULTS := $(call flow_work,ime_top)/results/asap7/ime_top/eco
+eco_libs = $(call corner_libs,$(1)) $(abspath $(CHANNEL_ABSTRACT))/ime_channel_$(2).lib
+
+$(TOP_ECO)/eco.sdc: $(TOP_RESULTS)/6_final.odb scripts/eco_sdc.py
+	rm -rf $(TOP_ECO)
+	mkdir -p $(TOP_ECO)
+	$(SIGNOFF) run signoff/ime_top.toml -D layout=base --only corners,parasitics,slack -j 4 --out $(TOP_ECO)/signoff > $(TOP_ECO)/signoff.log 2>&1 || true
+	python3 scripts/eco_sdc.py $(TOP_ECO)/signoff/timing/func/SS/effective.sdc $(TOP_ECO)/signoff/timing/func/FF/effective.sdc > $@.new
+	mv $@.new $@
+
+.PHONY: eco-ime_top
+eco-ime_top: $(TOP_ECO)/eco.sdc
+	rm -rf $(TOP_ECO_RESULTS)
+	mkdir -p $(TOP_ECO_RESULTS)
+	$(call flow_make,ime_top) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/ime_top/eco.tcl) RUN_LOG_NAME_STEM=eco \
+		ECO_DIR=$(abspath $(TOP_ECO)) ECO_SDC=$(abspath $(TOP_ECO))/eco.sdc ECO_HOLD_MARGIN=0.005 \
+		ECO_INPUT_ODB=$(TOP_RESULTS)/6_final.odb ECO_OUTPUT_ODB=$(TOP_ECO_RESULTS)/6_1_fill.odb \
+		ECO_SPEF_SLOW=$(abspath $(TOP_ECO))/signoff/parasitics/SS.spef ECO_SPEF_FAST=$(abspath $(TOP_ECO))/signoff/parasitics/FF.spef \
+		ECO_SLOW_LIBS="$(call eco_libs,SS,slow)" ECO_FAST_LIBS="$(call eco_libs,FF,fast)"
+	test -f $(TOP_ECO_RESULTS)/6_1_fill.odb
+	for sdc in 5_route 6_1_fill 6_final; do cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/$$sdc.sdc; done
+	$(call flow_make,ime_top) FLOW_VARIANT=eco do-6_report
+	$(call flow_make,ime_top) FLOW_VARIANT=eco do-gds
+	grep -h "worst slack\|^eco:\|Number of violations" $(call flow_work,ime_top)/logs/asap7/ime_top/eco/eco.log | tail -8
 
 # hand-off views, one session a corner, from the constraints without input drivers
 # each corner's Liberty comes from corner_libs in tools/checks.mk
@@ -158,6 +196,7 @@ LIB_CORNER_slow := SS
 LIB_CORNER_typ := TT
 LIB_CORNER_fast := FF
 
+.PHONY: abstract-ime_channel
 abstract-ime_channel: $(foreach corner,slow typ fast,$(CHANNEL_ABSTRACT)/ime_channel_$(corner).lib)
 	cp $(CHANNEL_RESULTS)/6_final.v $(CHANNEL_ABSTRACT)/ime_channel.v
 
