@@ -85,8 +85,13 @@ module ime_ccache
   always_comb begin
     merged = entry_q;
     for (int b = 0; b < 8; b++) begin
-      if (bytes_q[b]) begin
-        merged[64 * line_q[0] + 8 * b +: 8] = check_q[8 * b +: 8];
+      // constant bases only, because Yosys writes a variable base on the left as a select at a
+      // negative offset, which Verilator reads as zero, and the mutants check runs the bench on that
+      if (bytes_q[b] && line_q[0]) begin
+        merged[64 + 8 * b +: 8] = check_q[8 * b +: 8];
+      end
+      if (bytes_q[b] && !line_q[0]) begin
+        merged[8 * b +: 8] = check_q[8 * b +: 8];
       end
     end
   end

@@ -377,7 +377,13 @@ module ime_seq
         intake_busy <= intake_beat != 2'd3;
         intake_full <= final_full;
         intake_whole_words <= final_whole_words;
-        intake_words[2 * intake_beat +: 2] <= beat_words;
+        // constant bases only, because Yosys writes a variable base on the left as a select at a
+        // negative offset, which Verilator reads as zero, and the mutants check runs the bench on that
+        for (int b = 0; b < 4; b++) begin
+          if (intake_beat == 2'(b)) begin
+            intake_words[2 * b +: 2] <= beat_words;
+          end
+        end
       end
     end
   end
@@ -783,7 +789,11 @@ module ime_seq
         writer_beat <= '0;
       end
       if (writer_landing && land_beat != 2'd3) begin
-        writer_check[16 * land_beat +: 16] <= landed_check;
+        for (int b = 0; b < 3; b++) begin
+          if (land_beat == 2'(b)) begin
+            writer_check[16 * b +: 16] <= landed_check;
+          end
+        end
       end
     end
   end
@@ -1228,7 +1238,11 @@ module ime_seq
         end else if (dec_encrypted) begin
           entry_block_error[dec_entry][dec_beat] <= dec_error;
         end else begin
-          entry_bits[dec_entry][2 * dec_beat +: 2] <= dec_uncorrectable & kept_words(dec_mask);
+          for (int b = 0; b < 4; b++) begin
+            if (dec_beat == 2'(b)) begin
+              entry_bits[dec_entry][2 * b +: 2] <= dec_uncorrectable & kept_words(dec_mask);
+            end
+          end
           if (dec_beat == 2'd3) begin
             entry_write_ready[dec_entry] <= 1'b1;
           end
@@ -1242,7 +1256,11 @@ module ime_seq
           end
           CLASS_PARTIAL: begin
             if (!engine_second[out_engine]) begin
-              entry_bits[out_entry][2 * out_index +: 2] <= {2{entry_block_error[out_entry][out_index] && out_mask != 16'hffff}};
+              for (int b = 0; b < 4; b++) begin
+                if (out_index == 2'(b)) begin
+                  entry_bits[out_entry][2 * b +: 2] <= {2{entry_block_error[out_entry][out_index] && out_mask != 16'hffff}};
+                end
+              end
             end else if (out_last) begin
               entry_write_ready[out_entry] <= 1'b1;
             end
@@ -1363,7 +1381,11 @@ module ime_seq
         mask_store[m] <= '0;
       end
     end else if (host_write) begin
-      mask_store[intake_busy ? intake_mask : free_mask][16 * 32'(intake_busy ? intake_beat : 2'd0) +: 16] <= req_mask;
+      for (int b = 0; b < 4; b++) begin
+        if ((intake_busy ? intake_beat : 2'd0) == 2'(b)) begin
+          mask_store[intake_busy ? intake_mask : free_mask][16 * b +: 16] <= req_mask;
+        end
+      end
     end
   end
 
