@@ -56,6 +56,8 @@ foreach item $parasitics {
   }
 }
 
+# the layouts carry their trees, so the port budgets count from the registers' mean arrival
+set ::clock_tree_built 1
 if { [catch {read_sdc [need_file [need CHECK_SDC]]} message] } {
   fail "cannot read the constraints: $message"
 }
