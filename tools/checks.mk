@@ -19,10 +19,11 @@ ROUTED_ime_channel = $(wildcard $(call final_results,ime_channel)/6_final.odb)
 ROUTED_ime_top = $(wildcard $(call final_results,ime_top)/6_final.odb)
 
 # cell models for gate-level runs, one copy for each threshold, outside the repository
+# the routed layouts also hold filler, tap and decap cells of all three thresholds
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS := models/fakeram_256x128.sv models/fakeregfile_128x64.sv models/fakeram7_64x28.sv
 
-$(CHECK_DIR)/cells.f:
+$(CHECK_DIR)/cells.f: tools/checks.mk
 	mkdir -p $(CHECK_DIR)/cells
 	for model in $(CELL_MODELS)/asap7sc7p5t_*_RVT_*.v; do \
 		name=$$(basename $$model); \
@@ -31,8 +32,10 @@ $(CHECK_DIR)/cells.f:
 			sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavor/g" $$model > $(CHECK_DIR)/cells/$$(echo $$name | sed "s/RVT/$${flavor}VT/"); \
 		done; \
 	done
+	for flavor in R L SL; do \
+		sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavor/g" $(CELL_MODELS)/empty.v > $(CHECK_DIR)/cells/physical_$${flavor}VT.v; \
+	done
 	ls $(abspath $(CHECK_DIR))/cells/*.v > $@.new
-	echo $(CELL_MODELS)/empty.v >> $@.new
 	for model in $(MACRO_MODELS); do echo $(abspath $$model) >> $@.new; done
 	mv $@.new $@
 

@@ -267,10 +267,13 @@ check-floorplan-ime_top: $(TOP_PLACED)
 
 .PHONY: check-floorplan-ime_top
 
-# picture of the placed top, the strip cut into four pieces stacked west to east
+# picture of the top, the strip cut into four pieces stacked west to east
 TOP_IMAGE_PIECES := 4
 
-doc/images/ime_top.png: build/ime_top/flow/placed.def scripts/layout_image.tcl scripts/stack_image.py
+# the routed top after its hold repair
+TOP_FINAL_DEF := $(TOP_ECO_RESULTS)/6_final.def
+
+doc/images/ime_top.png: $(TOP_FINAL_DEF) scripts/layout_image.tcl scripts/stack_image.py
 	mkdir -p build/ime_top/image doc/images
 	IMAGE_CHANNEL_LEF=$(CHANNEL_LEF) IMAGE_DEF=$< IMAGE_PIECES=$(TOP_IMAGE_PIECES) IMAGE_WIDTH=1800 IMAGE_DIR=build/ime_top/image \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui -exit scripts/layout_image.tcl > build/ime_top/image/image.log 2>&1
