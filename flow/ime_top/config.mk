@@ -87,6 +87,7 @@ export TRUNK_WEST_DELAY = 2
 export CTS_BUF_CELL = BUFx4_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+export TOP_FLOW_DIR = $(TOP_FLOW)
 
 # routing
 export MIN_ROUTING_LAYER = M2

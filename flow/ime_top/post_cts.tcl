@@ -2,6 +2,7 @@
 set ::clock_tree_built 1
 source $::env(IME_FLOW_SDC)
 set_propagated_clock [all_clocks]
+source $::env(TOP_FLOW_DIR)/balance_stations.tcl
 estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
