@@ -65,6 +65,7 @@ export IO_PLACER_V = M5
 
 # repair
 export HOLD_SLACK_MARGIN = 10
+export PRE_RESIZE_TCL = $(CHANNEL_FLOW)/split_ports.tcl
 
 # clock tree
 export PRE_CTS_TCL = $(CHANNEL_FLOW)/pre_cts.tcl
