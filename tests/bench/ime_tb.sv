@@ -13,7 +13,7 @@ module ime_tb;
   logic tap_tms;
   logic tap_tdi;
   logic tap_tdo;
-  logic test_mode;
+  logic test_mode = 1'b0;
   logic scan_en;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
@@ -186,7 +186,13 @@ module ime_tb;
   // pins driven by the runs
   assign rst_n = core_rst_n;
   assign reg_rst_n = register_rst_n;
-  assign test_mode = test_mode_pin;
+
+  // test_mode moves on a falling clk edge. Verilator held the core in reset during test mode when the pin
+  // changed from the run's task between edges, against both the specification and the four-state simulator.
+  always @(negedge clk) begin
+    test_mode <= test_mode_pin;
+  end
+
   assign scan_en = 1'b0;
   assign scan_in = '0;
 

@@ -79,9 +79,9 @@ package ime_tb_runs_pkg;
       tap_idle_step(1'b0);
     endtask
 
-    // from run-test/idle back to run-test/idle
+    // from run-test/idle back to run-test/idle, with an optional stop in Pause after pause_after bits
     static task tap_shift(input bit instruction, input int length, input logic [63:0] data_in,
-                          output logic [63:0] data_out);
+                          output logic [63:0] data_out, input int pause_after = 0);
       data_out = '0;
       tap_idle_step(1'b1);
       if (instruction) begin
@@ -90,24 +90,30 @@ package ime_tb_runs_pkg;
       tap_idle_step(1'b0);
       tap_idle_step(1'b0);
       for (int i = 0; i < length; i++) begin
-        tap_step(i == length - 1, data_in[i], data_out[i]);
+        tap_step(i == length - 1 || i == pause_after - 1, data_in[i], data_out[i]);
+        if (i == pause_after - 1 && i != length - 1) begin
+          tap_idle_step(1'b0);
+          tap_idle_step(1'b0);
+          tap_idle_step(1'b1);
+          tap_idle_step(1'b0);
+        end
       end
       tap_idle_step(1'b1);
       tap_update_cycle = cycle;
       tap_idle_step(1'b0);
     endtask
 
-    static task tap_load_instruction(input logic [3:0] instruction);
+    static task tap_load_instruction(input logic [3:0] instruction, input int pause_after = 0);
       logic [63:0] out;
-      tap_shift(1'b1, 4, {60'd0, instruction}, out);
+      tap_shift(1'b1, 4, {60'd0, instruction}, out, pause_after);
       if (out[3:0] !== 4'b0001) begin
         fail($sformatf("tap: instruction capture %b, expected 0001", out[3:0]));
       end
     endtask
 
-    static task tap_read_idcode(input string when);
+    static task tap_read_idcode(input string when, input int pause_after = 0);
       logic [63:0] out;
-      tap_shift(1'b0, 32, 64'd0, out);
+      tap_shift(1'b0, 32, 64'd0, out, pause_after);
       if (out[31:0] !== IDCODE_VALUE) begin
         fail($sformatf("tap %s: IDCODE %h, expected %h", when, out[31:0], IDCODE_VALUE));
       end
@@ -122,16 +128,16 @@ package ime_tb_runs_pkg;
       end
     endtask
 
-    static task tap_mbist_control(input logic [1:0] value);
+    static task tap_mbist_control(input logic [1:0] value, input int pause_after = 0);
       logic [63:0] out;
-      tap_load_instruction(TAP_MBIST_CTRL);
-      tap_shift(1'b0, 2, {62'd0, value}, out);
+      tap_load_instruction(TAP_MBIST_CTRL, pause_after);
+      tap_shift(1'b0, 2, {62'd0, value}, out, pause_after);
     endtask
 
-    static task tap_mbist_status(output logic [33:0] status);
+    static task tap_mbist_status(output logic [33:0] status, input int pause_after = 0);
       logic [63:0] out;
-      tap_load_instruction(TAP_MBIST_STATUS);
-      tap_shift(1'b0, 34, 64'd0, out);
+      tap_load_instruction(TAP_MBIST_STATUS, pause_after);
+      tap_shift(1'b0, 34, 64'd0, out, pause_after);
       status = out[33:0];
     endtask
 
@@ -892,6 +898,7 @@ package ime_tb_runs_pkg;
     endtask
 
     static task run_mbist();
+      logic [63:0] out;
       logic [33:0] result;
       logic [31:0] status;
       longint unsigned start;
@@ -905,7 +912,8 @@ package ime_tb_runs_pkg;
       end
       drain("before MBIST");
       tap_logic_reset();
-      tap_mbist_status(result);
+      tap_read_idcode("with a pause in Shift-DR", 13);
+      tap_mbist_status(result, 2);
       if (result[0] !== 1'b0) begin
         fail($sformatf("MBIST_STATUS %h: done before any run", result));
       end
@@ -952,8 +960,19 @@ package ime_tb_runs_pkg;
       end
       drain("reads after MBIST");
 
+      // pauses in Shift-IR and Shift-DR keep the scanned bits
+      tap_mbist_status(result, 1);
+      if (result !== {32'd0, 2'b11}) begin
+        fail($sformatf("MBIST_STATUS %h read with pauses, expected done and pass", result));
+      end
+      tap_load_instruction(TAP_BYPASS, 3);
+      tap_shift(1'b0, 9, 64'h0cd, out, 5);
+      if (out[8:0] !== {8'hcd, 1'b0}) begin
+        fail($sformatf("tap: bypass with a pause returned %h", out[8:0]));
+      end
+
       // clearing the result
-      tap_mbist_control(2'b10);
+      tap_mbist_control(2'b10, 1);
       tap_mbist_status(result);
       if (result[0] !== 1'b0 || result[33:2] !== '0) begin
         fail($sformatf("MBIST_STATUS %h after clear", result));
@@ -1321,7 +1340,13 @@ package ime_tb_runs_pkg;
       drain("before scan entry");
       #0.77ns;
       test_mode_pin = 1'b1;
-      clocks(100);
+
+      // every partition must have finished its clear within 64 cycles, and capture cycles run the design
+      clocks(64);
+      for (int c = 0; c < CHANNELS; c++) begin
+        host_read(c, PLAIN_LINES + 28'h5000 + 28'(8 * c));
+      end
+      drain("reads in capture cycles after scan entry", 1000);
       test_mode_pin = 1'b0;
       clocks(20);
       data_key = '0;
