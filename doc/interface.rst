@@ -400,7 +400,9 @@ Test access port
 ----------------
 
 The TAP follows IEEE 1149.1. Its registers clear asynchronously on
-``tap_trst_n`` (also with ``tck`` stopped). ``tap_tdo`` changes on the
+``tap_trst_n`` (also with ``tck`` stopped). ``tap_tms`` must be high while
+``tap_trst_n`` rises, as the standard recommends, because the release is not
+synchronized to ``tck``. ``tap_tdo`` changes on the
 falling edge of ``tck``. The instruction register is 4 bits wide and loads
 ``IDCODE`` on reset.
 

@@ -44,11 +44,51 @@ model = ["models/fakeregfile_128x64.sv"]
 name = "fakeram7_64x28"
 model = ["models/fakeram7_64x28.sv"]
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the scan chains' lockup latches, one at every change of clock domain and every partition entry, added when the chains are stitched"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_addr[0]", "csr_addr[1]"]
+reason = "addresses are byte addresses of 32-bit registers, and csr_addr[1:0] is not decoded"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are swapped in and stitched after placement, and the RTL leaves scan_out to the partitions"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "reg_rst_n", "tap_trst_n", "scan_lockup_*", "u_csr_if.*", "u_regs.*", "u_spine.*", "u_mbist.u_sync_toggles.*", "u_scan_clear.*", "u_tap.start_toggle", "u_tap.clear_toggle"]
+reason = "in shift every scanned flop, synchronizer stages included, loads the flop before it in its chain, and a chain changes clock only through a lockup latch. scan_shift_en is set from clear_done before the first shift and holds. Both resets reach the flops through the synchronizers' bypass and change only with the clocks stopped. The TAP does not shift, so its reset and toggles reach the chains only as scan data in the memory test's toggle synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*", "u_csr_if.*", "u_regs.*", "u_spine.*", "u_mbist.u_sync_toggles.*"]
+to = ["scan_lockup_*", "scan_out*", "gen_channel*.u_channel.scan_in*"]
+reason = "scan paths only. No flop reads a lockup latch or scan_out while scan_en is low, and the partitions ignore scan_in outside shift"
+
+[[crossing]]
+scheme = "other"
+from = ["tap_trst_n"]
+to = ["u_tap.*"]
+reason = "the TAP's own registers clear asynchronously on tap_trst_n, as IEEE 1149.1 allows. TMS is held high while tap_trst_n rises, as the standard recommends, so the controller stays in Test-Logic-Reset and no register loads a new value except the status synchronizer, whose second stage takes the cleared first stage"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["gen_channel*.u_channel.rst_n"]
+reason = "each partition releases rst_n through its own two-stage synchronizer, which the partition's sign-off judges"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_spine.gen_station*.u_station.lane_out_valid"]
+reason = "the partition's timing model keeps the arc from rst_n through its test-mode reset bypass to evt_valid. test_mode is low outside the test modes, so evt_valid follows the partition's synchronized reset"
 
 [[crossing]]
 scheme = "reset"
@@ -58,8 +98,9 @@ reason = "both resets are asserted at any time and released through a two-stage 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_csr_if.request_level*", "u_csr_if.core_ack*", "u_core_reset_sync.stages*"]
-reason = "the register port's request and acknowledge levels, and the core reset seen from reg_clk"
+from = ["u_csr_if.request_level", "u_csr_if.ack_level", "u_csr_if.engaged", "u_core_reset_sync.stages*"]
+gated_by = ["u_core_reset_sync.stages*"]
+reason = "the register port's request level into clk, and the core's acknowledge, engaged and reset levels into reg_clk. The acknowledge and engaged levels are cleared by the core reset before they cross"
 
 [[crossing]]
 scheme = "qualified"
