@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan. They worked concrete cases through it and
 reported the faults that they could show. A second reading of the plan added
-the cases S1 to S6. Each row gives the failing case, its severity, the fix
+the cases S1 to S6, and the layout runs added P1. Each row gives the failing case, its severity, the fix
 that the specification now carries (or the reason for none), and the test or
 run that covers it. Bench runs are named by their ``+test`` argument.
 
@@ -184,3 +184,14 @@ run that covers it. Bench runs are named by their ``+test`` argument.
      - Host lines at or above ``CARVE_BASE`` are refused before admission.
        Writes are dropped and logged, reads return an error response.
      - bench ``ordering``
+   * - P1
+     - At the top the port budgets count from the registers' mean arrival,
+       about 1.1 ns down the derated trunk, and the timer gives an input
+       delay taken from a reference pin no reconvergence credit. About
+       250 ps of each port path's period goes to derate. The four handshake
+       inputs of each channel feed the sequencer's grants in the cycle they
+       arrive, so their setup and hold windows no longer overlap.
+     - serious
+     - Grants from a credit kept in registers, with a third entry in each
+       port buffer. Not yet made: the RTL is not frozen.
+     - top sign-off ``slack`` (run top-signoff-1)

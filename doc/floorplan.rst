@@ -12,8 +12,9 @@ Partition outline
 -----------------
 
 The outline is sized for 53% utilization, counted as cells, taps and macros
-over the core, on the routed partition. Until the RTL is frozen it is derived
-from the synthesized area.
+over the core, on the routed partition. It was derived from the synthesized
+area below, and the routed partition of run final-5 now gives the measured
+figures in the second table.
 
 .. list-table::
    :header-rows: 1
@@ -40,8 +41,28 @@ At 53% the total needs a core of about 17,200 um2. The core is 3,112 sites by
 growth of 24% (54%). The die adds 0.216 um at the sides and 0.27 um at the top
 and bottom, so it is 168.48 x 112.32 um. The plan's 140 x 93 um outline was
 sized for 4,400 um2 of cells, and the partition as built came to 80.7% of it
-after placement, so the outline grew with the synthesized area. The routed
-partition (run signoff-2) uses 51.0% of its core.
+after placement, so the outline grew with the synthesized area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed partition, run final-5
+     - Area (um2)
+   * - 50,540 standard cells, 1,261 of them hold buffers
+     - 7,580.7
+   * - taps
+     - 57.0
+   * - four macros
+     - 2,054.1
+   * - total
+     - 9,691.8
+   * - core, 168.05 x 111.78 um
+     - 18,784.4
+
+The routed partition uses 51.6% of its core. At 53% the same area needs a
+core of 18,286 um2, 165.8 x 110.3 um at the present aspect, so the outline is
+2.7% larger than the target calls for. It is kept, because a smaller outline
+moves every pin and station of the top.
 
 The floorplan check fails once placement fills more than 60% of the core,
 which marks a netlist that has outgrown the outline. Kept at 53% with the same
@@ -156,11 +177,22 @@ Partition power grid
    * - M5
      - 0.12
      - 5.4, VDD and VSS 0.192 apart
-     - straps, also over the macros, joined to their M4 supply rails
+     - straps between the macros
+   * - M5, macro grid
+     - 0.12
+     - 1.08, VDD and VSS 0.192 apart
+     - straps over each macro and its halo, joined to its M4 supply rails
    * - M6
      - 0.288
      - 5.4, VDD and VSS 0.384 apart
      - straps to the die edge, which are the partition's supply pins
+
+The macro grid covers each macro's halo too, 1.08 um at the sides and
+1.62 um above and below, and its straps run to the edge of that area. The tag
+macro is 6 um tall, so within its own outline it met only one M6 strap of each
+supply, and its whole current rose through that strap's vias (0.558% of drop
+in run signoff-3). Through the halo its straps reach the next M6 strap below
+as well (run signoff-5).
 
 Signals route on M2 to M6. Nothing of the partition lies above M6, so the
 top's M7 straps can cross it anywhere.
@@ -277,7 +309,15 @@ between M7 and M8 and between M8 and M9 a pitch of 0.114 um, because the
 default arrays break the via spacing rules above M6. The bumps are 16 um
 pads on a 50 um grid, centred at 25 um plus multiples of 50 um, with VDD and
 VSS alternating in both directions. Only whole pads count, so the die takes
-29 columns and 2 rows, and each net has 29 bumps.
+29 columns and 2 rows, and each net has 29 bumps. Sign-off feeds each net at
+every M9 strap of that net under its pads, 68 points a net, which
+``scripts/bump_sources.py`` writes from the routed top into the sign-off
+configuration.
+
+The core grid stops 0.6 um short of each partition. Where its M6 strap ran
+0.15 um below a partition's south edge, its vias and the M5 strap ends left
+the router 716 violations at the partitions' pins (V6 cut spacing and M5
+spacing); with the gap the top routes clean.
 
 IR estimate
 -----------
@@ -324,14 +364,48 @@ balance point back to x = 45.948 um, where the west block's own tree starts.
 The last repeater of each branch drives only its partition's pin. A sibling
 buffer on the same input drives the tree of the station next to the pin, so
 the station's load does not shift the pin. The partition's registers lie
-about 200 ps below its pin at SS and 130 ps at FF, by the clock tree path in
-its abstract. One ``BUFx2`` therefore follows the matched branch and two
-follow each station's sibling, which brings the top's registers to the
-partitions' registers. The trunk is built in the clock
-tree stage from these buffers placed by script, and the tree builder then
-serves only the nine leaf nets. ``reg_clk`` and ``tck`` stay in the west
-block. The skew budget is 80 ps inside a partition and 100 ps across the
-hierarchy.
+about 270 ps below its pin at SS, by its own tree. The stations' trees are
+shallower and differ from one station and one run to the next. Each
+station's sibling is therefore followed by a count of ``BUFx2`` (3, 4, 5, 3,
+7, 7, 7 and 7 from west to east, from the arrivals of run top-clock-2) and the
+matched branch by two. After the tree is built, a hook measures each
+station's mean register arrival and adds or removes delay buffers on its
+leaf net until it meets the west block's mean, one ``BUFx2`` (about 24 ps at
+SS) at a time. The trunk is built in the clock tree stage from these
+buffers placed by script, and the tree builder then serves only the nine leaf
+nets and the ``reg_clk`` and ``tck`` nets from their ports.
+
+``reg_clk`` reaches its registers in the west block and the scan lockups on
+``reg_clk`` along the strip, so its tree is about 1.1 ns deep at SS. It is
+kept as one tree, because a separate branch for the lockups put them 1.05 ns
+after the registers they shift to.
+
+The skew budget is 80 ps inside a partition and 100 ps across the hierarchy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core clock arrivals (partition final-5, top top-eco-4)
+     - SS
+     - FF
+   * - inside the partition, alone
+     - 38.1 ps
+     - 24.0 ps
+   * - the top's own registers and lockups
+     - 90.4 ps
+     - 46.2 ps
+   * - across the hierarchy, all eight partitions with parasitics
+     - 107.5 ps
+     - 76.0 ps
+   * - across the hierarchy, flip-flops only
+     - 94.8 ps
+     - not measured
+
+Across the hierarchy the earliest clock pin at SS is a scan lockup latch
+(1,022.9 ps) and the latest a staging macro of partition 0 (1,130.4 ps). The
+stations are balanced to the west block, whose mean (1,064 ps by extraction)
+lies 10 to 35 ps before the partitions' means, so one more delay buffer on
+the matched branch would centre them. That has not been run.
 
 Scan
 ----

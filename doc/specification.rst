@@ -256,8 +256,18 @@ macros over the core) the core needs 12,800 to 14,200 um2, about
 140 x 93 um at 3:2. The partition as built synthesizes to 6,370 um2 at
 ``ROUND_STAGES = 1``, so the outline is 168.5 x 112.3 um, still 3:2 (the
 derivation is in :doc:`floorplan`). The 84 um data macro fits the height with
-rows above and below it. The outline is set again from the routed area at RTL
-freeze.
+rows above and below it. The routed partition (run final-5) measures
+9,692 um2 of cells, taps and macros, 51.6% of the core, so at 53% it would
+need 18,286 um2 against the 18,784 um2 that the outline gives. The outline is
+kept until the RTL is frozen.
+
+The RTL is not frozen. At the top, the four handshake inputs of each channel
+(``host_req_valid``, ``host_rsp_ready``, ``sched_req_ready`` and
+``sched_rsp_valid``) feed the sequencer's grant logic in the cycle they
+arrive, and with the trunk's derated latency no timing window is left for
+them at the top's ports. The grants must instead use a credit from registered
+state, which needs a third entry in each port buffer. That change is the last
+one the layout runs call for.
 
 The top is one row: a west block of about 35 um, then the eight partitions
 with 8 um channels, which gives ``35 + 8 * 168.5 + 7 * 8 = 1,439`` um plus

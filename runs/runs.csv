@@ -11,8 +11,8 @@ units-1,f156f79+,ime_channel,synth-unit,197,34.9,5,,,,,"ROUND_STAGES = 2; ime_ec
 units-2,aa21e62+,ime_channel,synth-unit,17991,2599.9,3,,,,,"ROUND_STAGES = 2; ime_seq alone at 1000 ps, 3825 registers, slack by the estimate"
 synth-1,f156f79+,ime_top,synth,8295,1288.4,37.3,0.0,,,,ime_channel a black box without Liberty; wns and tns by timing without wires; SLVT 0.9% of cells
 trial-1,aa21e62+,ime_channel,synth,33978,4942.2,-155.1,-30305.5,,,,"ROUND_STAGES = 2; stand-in ime_seq (512-bit shift register over its inputs, the real unit not yet written); wns and tns by timing without wires, worst path rst_n to host_req_ready through the port gate, XTS S-box stage next; SLVT 8.2% of cells"
-synth-2,aa21e62+,ime_channel,synth,50673,7336.9,-77,-485683.2,,,,"ROUND_STAGES = 2; first whole partition; wns by the layout estimate (rst_n to host_rsp_valid through the port gate), tns by timing without wires; SLVT 13.5% of cells", the layout estimate is 77 ps short on rst_n to host_rsp_valid through the port gate; SLVT 13.5% of cells
-synth-3,8ed8dbf+,ime_channel,synth,51293,7394.2,-126,-480515.1,,,,"ROUND_STAGES = 2; partition as placed below; wns by the layout estimate (rst_n to host_req_ready through the port gate), tns by timing without wires; SLVT 10.2% of cells", the layout estimate is 126 ps short on rst_n to host_req_ready; SLVT 10.2% of cells
+synth-2,aa21e62+,ime_channel,synth,50673,7336.9,-77,-485683.2,,,,"ROUND_STAGES = 2; first whole partition; wns by the layout estimate (rst_n to host_rsp_valid through the port gate), tns by timing without wires; SLVT 13.5% of cells"
+synth-3,8ed8dbf+,ime_channel,synth,51293,7394.2,-126,-480515.1,,,,"ROUND_STAGES = 2; partition as placed below; wns by the layout estimate (rst_n to host_req_ready through the port gate), tns by timing without wires; SLVT 10.2% of cells"
 place-1,8ed8dbf+,ime_channel,3_3_place_gp,56235,8432.8,-135.3,-8692.1,16.7,,,"ROUND_STAGES = 2; global placement with scan swapped and stitched (2 chains); 80.7% of the core used with macros, against the floorplan check's 40..60%; placed netlist proved equal to the RTL"
 synth-4,efa05dd+,ime_top,synth,8266,1286.6,-58,-98538.2,,,,"partitions timed by stand-in views of the placed partition; wns by the layout estimate (tap_trst_n into the memory test's synchronizer), tns by timing without wires; SLVT 0.9% of cells"
 synth-5,16a72d1+,ime_channel,synth,44282,6399.1,-136,-107214.4,,,,"ROUND_STAGES = 1; wns by the layout estimate (rst_n to host_req_ready through the scan bypass of the partition's reset synchronizer), tns by timing without wires; SLVT 5.2% of cells"
@@ -31,10 +31,23 @@ route-1,2b3d06c+,ime_channel,5_route,50839,7527.4,,,,,0,"ROUND_STAGES = 1; detai
 final-1,2b3d06c+,ime_channel,6_final,50839,7527.4,19.6,0.0,8.5,0,0,"ROUND_STAGES = 1; GDS and views; one session a corner on extracted wires: slow 19.7/17.1, typical 145.0/6.1, fast 195.4/0.3 ps setup/hold without input drivers"
 signoff-1,2b3d06c+,ime_channel,signoff,50839,7470.5,-317.1,-797198.0,8.9,,0,"ROUND_STAGES = 1; FAIL: slack (rst_n through the consensus term of the reset bypass, 6734 endpoints at SS), ir 1.50% at the tag macro, structure (unlisted unread host_req_addr[5:0] and constant evt_data[31:28]), gatesim test=ordering on the synthesized and final netlists, mutants (bench fails on the RTL as Yosys reads it), record; worst setup without the reset +35.7 ps"
 final-2,2b3d06c+,ime_channel,4_1_cts,50635,7493.4,4.5,0.0,10.0,,,"ROUND_STAGES = 1; from the power grid on: macro M5 straps at 1.08 um, reset bypass rebuilt as AO22 before repair; register tree 192-197 ps, macro pins up to 236 ps; 386 hold buffers"
-final-2,2b3d06c+,ime_channel,5_1_grt,50865,7521.7,11.3,0.0,11.0,0,,"ROUND_STAGES = 1; no overflow after the extra passes; 51.0% of the core used"
+final-2,2b3d06c+,ime_channel,5_1_grt,50865,7521.7,11.3,0.0,11.0,0,,ROUND_STAGES = 1; no overflow after the extra passes; 51.0% of the core used
 final-2,2b3d06c+,ime_channel,6_final,50865,7521.7,13.2,0.0,9.5,0,0,"ROUND_STAGES = 1; detailed route clean, 363,592 um of wire; one session a corner on extracted wires: slow 13.2/8.9, typical 149.5/8.1, fast 202.5/0.4 ps setup/hold without input drivers"
 top-place-21,10fdbb2+,ime_top,3_3_place_gp,15971,2197.5,-1151.5,-1561288.8,56.3,489,,"final placement of this round, on the partition abstract of 22:05; func mode by placement estimate; misses only rst_n assertion into west-block data through one shared reset inverter that the placer left at x = 655 um (200 ends) and scan_out of channels 2 to 7 (12 ends, -619 ps); every other end met, also by global-route estimate; capture -619 (scan_out) and -127 (scan-entry clear to station 7); shift +611; flow mode -2019 from scan_en; floorplan check 31 of 31"
 top-clock-1,10fdbb2+,ime_top,cts-trial,,,,,,,,"clock trunk script tried on the legalized top-place-21 outside the flow, tree builder on the leaf nets only; partition pins within 6 ps at SS (959 to 965 ps) and FF (600 to 605 ps); with one BUFx2 after the west branch and two after each station sibling, the top's clk registers and the partitions' registers (by the abstract's clock tree path) lie within 99 ps at SS and 82 ps at FF, against 174 ps with the trunk alone"
 top-place-27,2d97b17+,ime_top,3_3_place_gp,16332,2252.2,-746.6,-48159.0,12.8,196,,"stations with their own reset synchronizer and test_mode copy; reset gates copied per region from the rst_n net (no west-block end misses), every chain ends on west-block reg_clk registers beside scan_out with both long hops on reg_clk lockups, electrical repair rerun for the scan enable; func and mbist miss only rst_n assertion under its one-period bound (216 ends: host and scheduler valid and ready of channels 2 to 7, partition rst_n pins 3 to 7, stations 4 to 7); every other end met by +68.9 ps; capture +68.9, shift +637.3 (removal -13.3 from reg_rst_n with ideal clocks); flow -746.6 from rst_n; floorplan check 31 of 31; placed checks still fail on STA-3793 (tied chan_id) and STA-3582 (crossing bound ending at a lockup)"
 signoff-2,2b3d06c+,ime_channel,signoff,50865,7464.8,24.3,0.0,9.2,,0,"ROUND_STAGES = 1; layout of final-2; FAIL: ir 0.558% at the tag macro (from 1.50%), mutants (bench fails on the RTL as Yosys reads it); slack, gatesim, structure, drc, lvs, routing, equiv, clocks and the rest pass; figures written with --record"
 top-place-28,4bda755,ime_top,3_3_place_gp,,,69.6,0.0,12.8,,,"reset assertion bounded at two core periods across the strip (it reaches the far partitions and stations in about 870 ps); func, capture and mbist +69.6 ps setup, +12.8 ps hold; shift +637.7 ps setup, -13.3 ps hold (reg_rst_n removal, ideal clocks); 85.2% of the core used; placed check still fails on two timer warnings"
+final-3,3a47f78,ime_channel,6_final,51120,7606.9,16.5,0.0,10.0,0,0,"reset bypass drawn as an AO22 in the RTL, macro rows halo 1.62 um in y; register tree 260-269 ps; 748 hold buffers after the tree; detailed route clean after 5 passes; views one session a corner, slow 16.5/17.0, typical 145.2/7.9, fast 195.9/3.2 ps setup/hold without input drivers"
+signoff-3,3a47f78,ime_channel,signoff,51120,7606.9,,,,,,"layout of final-3; stopped after 83 minutes once the grid was changed; ir open at 0.558%, unchanged, because the macro grid's straps stayed inside the macro; slack 90 of 90, lvs, equiv, crossings, routing, power, macros, bench and coverage passed; drc, gatesim, rtl and mutants did not finish"
+top-clock-2,3a47f78+,ime_top,4_1_cts,,,-35.2,,-84.8,,,"trunk in the flow, reg_clk and tck trees from their ports, five BUFx2 after each station sibling and four after the west branch; a separate reg_clk branch for the lockups (hold -1,201 ps) and a BUFx16f trunk at one hop a step on M6-M7 (808 ps to the pins) were tried and taken back; the handshake inputs have no timing window at the ports"
+top-route-1,3a47f78+,ime_top,5_route,,,,,,399,716,"first detailed route; 716 violations at the partitions' south edges (500 V6 cut spacing, 206 M5 spacing) from the core grid's strap 0.15 um below them; final report stopped on 7 shorts"
+top-route-2,594390b,ime_top,6_final,,,-53.6,,-40.7,266,0,"core grid stops 0.6 um short of each partition; detailed route clean after 5 passes; sign-off slack before repair: setup -53.6 ps (26 ends), hold -40.7 ps at FF (728 ends)"
+top-eco-1,594390b,ime_top,eco,,,-51.0,,-39.8,,0,"hold repair on the routed top with sign-off's parasitics and reference pins: 1,642 hold buffers, 3,286 nets rerouted, no router violation; setup -51.0 ps (80 ends), hold -39.8 ps at FF (27 ends); four slew misses up to 0.53 ns left, repaired in the next round"
+final-4,c44cd4e,ime_channel,6_final,50657,7593.5,5.3,0.0,10.0,0,0,"RTL with constant left-hand part-select bases; macro grid straps through the halo; 1,327 hold buffers; detailed route clean; 51.7% of the core (cells, taps, macros); views slow 23.0/19.4, typical 149.2/13.5, fast 211.5/-0.8 ps setup/hold without input drivers; skew 31.9 ps SS, 24.7 ps FF"
+top-eco-3,5d959b8,ime_top,eco,41386,4224.9,-18.0,,-60.6,,0,"on partition final-4; stations balanced to the west block after the tree; before the repair setup -18.0 ps (12 ends), hold -60.6 ps at FF (820 ends); 1,351 hold buffers in the repair, 20,207 in the top in all; skew 78.1 ps SS and 46.1 ps FF at the top, 98.6 and 78.5 ps with all partitions; SLVT 21.9%; 16 scan chains of 4,417 to 4,421 flops"
+signoff-4,c44cd4e,ime_channel,signoff,50657,7593.5,,,,,,"layout of final-4; stopped after the top's LVS showed the shared tie cell of evt_data[31:28]; lvs, equiv, crossings, slack (90 of 90), electrical, corners and macros had passed"
+final-5,7cf7d47,ime_channel,6_final,50540,7580.7,9.1,0.0,9.8,0,0,"each output port on a net of its own (three tie cells added for evt_data[31:29]); detailed route clean; 51.6% of the core; views slow 15.2/19.7, typical 152.1/7.8, fast 202.6/2.5 ps setup/hold without input drivers; skew 38.1 ps SS, 24.0 ps FF; SLVT 5.0%"
+top-mut4,a6b710a,ime_top,mutants,,,,,,,,"first mutants run that judges anything: all-modules draw 24 of 30 caught (26 needed), control draw passes; survivors in the TAP (Exit1-DR branch), MBIST pattern bit, spine reset value, scan-entry clear counter, a data register reset value and a table address bit"
+top-eco-4,7cf7d47,ime_top,eco,42202,4255.7,-6.8,,-75.9,,0,"on partition final-5; stations balanced after the tree; 999 hold buffers in the repair, 21,311 in the top in all; 2,245 nets rerouted, no router violation; skew 90.4 ps SS and 46.2 ps FF at the top, 107.5 and 76.0 ps with all partitions; SLVT 19.5%; scan, reset and MBIST checks pass on the routed netlists (MBIST 12,040 cycles)"
+top-signoff-1,7cf7d47,ime_top,signoff,42202,4255.7,-6.8,,-75.9,,,"layout of top-eco-4; every check but drc, mutants, bench, coverage and crossings; FAIL slack (port feedthroughs), electrical (7 scan wires at most 0.337 ns), equiv and rtl (16 partition scan_in pins); lvs, gatesim 20 of 20, power, ir, routing, grid and structure pass; crossings in a separate run: 17 of 19, every crossing listed"
