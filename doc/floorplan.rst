@@ -181,18 +181,20 @@ Partition power grid
    * - M5, macro grid
      - 0.12
      - 1.08, VDD and VSS 0.192 apart
-     - straps over each macro and its halo, joined to its M4 supply rails
+     - straps over each macro, joined to its M4 supply rails
    * - M6
      - 0.288
      - 5.4, VDD and VSS 0.384 apart
      - straps to the die edge, which are the partition's supply pins
 
-The macro grid covers each macro's halo too, 1.08 um at the sides and
-1.62 um above and below, and its straps run to the edge of that area. The tag
-macro is 6 um tall, so within its own outline it met only one M6 strap of each
-supply, and its whole current rose through that strap's vias (0.558% of drop
-in run signoff-3). Through the halo its straps reach the next M6 strap below
-as well (run signoff-5).
+The tag macro is 6 um tall, so it meets only one M6 strap of each supply,
+and its whole current rises through that strap's vias: 0.558% of drop against
+the 0.5% limit (runs signoff-3 and signoff-5). Extending the macro grid's
+straps through a halo of 1.62 um to the next M6 strap below was tried, but
+the grid builder keeps an instance grid's straps within the macro, so the
+drop did not change. The halo now only keeps rows 1.62 um away above and below
+each macro. Placing the tag macro so that two M6 straps of each supply cross
+it, or adding M6 straps to the macro grid, has not been tried.
 
 Signals route on M2 to M6. Nothing of the partition lies above M6, so the
 top's M7 straps can cross it anywhere.

@@ -54,3 +54,20 @@ synthesized and laid out again from the rewritten RTL (run final-4), and
 sign-off's equivalence check compares that layout with the RTL.
 
 Every other module compared equal to its Yosys read before the change.
+
+Result
+------
+
+With the rewritten RTL the check judges the mutants. The first run (top-mut4,
+commit a6b710a) caught 24 of the 30 drawn over all modules, against 26
+needed, and passed the control-logic draw. The bench then gained paused TAP
+scans and a drain check after scan entry, and CI's run at commit c74da36
+caught 26 of 30 (86.7%, at least 85% needed) and 14 of 20 in control logic
+(70%, at least 70%). The survivors of the first draw are a bit of an internal
+data register's reset value (``ime_channel``), a bit of the tweak store's
+reset value (``ime_xts``), the MBIST pattern's value bit stuck at 0, which
+the write and the compare share, and the reset value of the spine's west
+broadcast valid, which writes an already zero word. The control draw's six
+survivors include a region-match condition, an entry-available test, a
+feed-last bit, the key-commit compare, the data macro's BIST write enable and
+the response bypass condition; they have no new test yet.

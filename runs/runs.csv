@@ -44,10 +44,11 @@ top-clock-2,3a47f78+,ime_top,4_1_cts,,,-35.2,,-84.8,,,"trunk in the flow, reg_cl
 top-route-1,3a47f78+,ime_top,5_route,,,,,,399,716,"first detailed route; 716 violations at the partitions' south edges (500 V6 cut spacing, 206 M5 spacing) from the core grid's strap 0.15 um below them; final report stopped on 7 shorts"
 top-route-2,594390b,ime_top,6_final,,,-53.6,,-40.7,266,0,"core grid stops 0.6 um short of each partition; detailed route clean after 5 passes; sign-off slack before repair: setup -53.6 ps (26 ends), hold -40.7 ps at FF (728 ends)"
 top-eco-1,594390b,ime_top,eco,,,-51.0,,-39.8,,0,"hold repair on the routed top with sign-off's parasitics and reference pins: 1,642 hold buffers, 3,286 nets rerouted, no router violation; setup -51.0 ps (80 ends), hold -39.8 ps at FF (27 ends); four slew misses up to 0.53 ns left, repaired in the next round"
-final-4,c44cd4e,ime_channel,6_final,50657,7593.5,5.3,0.0,10.0,0,0,"RTL with constant left-hand part-select bases; macro grid straps through the halo; 1,327 hold buffers; detailed route clean; 51.7% of the core (cells, taps, macros); views slow 23.0/19.4, typical 149.2/13.5, fast 211.5/-0.8 ps setup/hold without input drivers; skew 31.9 ps SS, 24.7 ps FF"
+final-4,c44cd4e,ime_channel,6_final,50657,7593.5,5.3,0.0,10.0,0,0,"RTL with constant left-hand part-select bases; macro grid straps asked to run through the halo, which the grid builder did not do (the tag macro's drop stayed at 0.558%); 1,327 hold buffers; detailed route clean; 51.7% of the core (cells, taps, macros); views slow 23.0/19.4, typical 149.2/13.5, fast 211.5/-0.8 ps setup/hold without input drivers; skew 31.9 ps SS, 24.7 ps FF"
 top-eco-3,5d959b8,ime_top,eco,41386,4224.9,-18.0,,-60.6,,0,"on partition final-4; stations balanced to the west block after the tree; before the repair setup -18.0 ps (12 ends), hold -60.6 ps at FF (820 ends); 1,351 hold buffers in the repair, 20,207 in the top in all; skew 78.1 ps SS and 46.1 ps FF at the top, 98.6 and 78.5 ps with all partitions; SLVT 21.9%; 16 scan chains of 4,417 to 4,421 flops"
 signoff-4,c44cd4e,ime_channel,signoff,50657,7593.5,,,,,,"layout of final-4; stopped after the top's LVS showed the shared tie cell of evt_data[31:28]; lvs, equiv, crossings, slack (90 of 90), electrical, corners and macros had passed"
 final-5,7cf7d47,ime_channel,6_final,50540,7580.7,9.1,0.0,9.8,0,0,"each output port on a net of its own (three tie cells added for evt_data[31:29]); detailed route clean; 51.6% of the core; views slow 15.2/19.7, typical 152.1/7.8, fast 202.6/2.5 ps setup/hold without input drivers; skew 38.1 ps SS, 24.0 ps FF; SLVT 5.0%"
 top-mut4,a6b710a,ime_top,mutants,,,,,,,,"first mutants run that judges anything: all-modules draw 24 of 30 caught (26 needed), control draw passes; survivors in the TAP (Exit1-DR branch), MBIST pattern bit, spine reset value, scan-entry clear counter, a data register reset value and a table address bit"
 top-eco-4,7cf7d47,ime_top,eco,42202,4255.7,-6.8,,-75.9,,0,"on partition final-5; stations balanced after the tree; 999 hold buffers in the repair, 21,311 in the top in all; 2,245 nets rerouted, no router violation; skew 90.4 ps SS and 46.2 ps FF at the top, 107.5 and 76.0 ps with all partitions; SLVT 19.5%; scan, reset and MBIST checks pass on the routed netlists (MBIST 12,040 cycles)"
 top-signoff-1,7cf7d47,ime_top,signoff,42202,4255.7,-6.8,,-75.9,,,"layout of top-eco-4; every check but drc, mutants, bench, coverage and crossings; FAIL slack (port feedthroughs), electrical (7 scan wires at most 0.337 ns), equiv and rtl (16 partition scan_in pins); lvs, gatesim 20 of 20, power, ir, routing, grid and structure pass; crossings in a separate run: 17 of 19, every crossing listed"
+ci-1,c74da36,ime_top,ci,,,,,,,,"fresh clone, empty HOME, under load from two sign-off runs: 8 of 9 steps passed in 2,380 s; the mutants step caught 26 of 30 and 14 of 20 (both bars met) but failed on its now stale pending row; coverage 99.94% of lines, 99.08% of branches"

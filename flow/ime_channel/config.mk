@@ -40,7 +40,7 @@ export PIN_EDGE_GAP = 2.0
 # macro placement
 export MACRO_PLACE_HALO = 1.08 1.08
 export MACRO_ROWS_HALO_X = 1.08
-# the macro grid covers the halo too, so at 1.62 um the tag macro reaches two M6 straps of each supply
+# rows keep 1.62 um from a macro above and below
 export MACRO_ROWS_HALO_Y = 1.62
 
 # taps

@@ -1,0 +1,38 @@
+signoff-5: the partition's whole sign-off on the layout of final-5
+==================================================================
+
+The partition of run final-5 (commit 7cf7d47: the rewritten RTL, the reset
+bypass as an AO22 cell, every output port on its own net) was signed off as a
+whole, with ``-j 4`` while the top's runs shared the machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, size, structure, placement, grid, macros, routing
+     - pass
+   * - equiv, rtl, lvs, crossings
+     - pass
+   * - slack
+     - pass, 90 of 90 items (setup and hold in four modes at SS, TT, FF)
+   * - bench, coverage
+     - pass
+   * - power
+     - pass
+   * - electrical
+     - fail: ``chan_id[1]`` reaches logic with no buffer between
+   * - ir
+     - fail: 0.558% (3.91 mV) at the tag macro against 0.5%
+   * - drc, gatesim, mutants
+     - @@LATE@@
+
+The port-buffer miss is new. Earlier layouts had a buffer on every input
+port, and timing repair took out the one on ``chan_id[1]``, which the top
+ties to a constant. The flow should hold the port buffers against repair.
+
+The drop at the tag macro did not move from run signoff-3. The macro grid's
+straps were asked to run through a 1.62 um halo to the M6 strap below the
+6 um macro, but the grid builder keeps an instance grid's straps within the
+macro (they still span y = 2.544 to 8.016 um), so the macro's whole current
+still rises through the vias of one M6 strap of each supply.
