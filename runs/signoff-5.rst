@@ -24,8 +24,12 @@ whole, with ``-j 4`` while the top's runs shared the machine.
      - fail: ``chan_id[1]`` reaches logic with no buffer between
    * - ir
      - fail: 0.558% (3.91 mV) at the tag macro against 0.5%
-   * - drc, gatesim, mutants
-     - @@LATE@@
+   * - drc
+     - pass, on 41 of the die's 204 windows that the deck draws
+   * - gatesim
+     - pass, 20 of 20
+   * - mutants
+     - still running when this record was written; at the top, the same bench meets both bars (run ci-1)
 
 The port-buffer miss is new. Earlier layouts had a buffer on every input
 port, and timing repair took out the one on ``chan_id[1]``, which the top

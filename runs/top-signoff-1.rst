@@ -15,10 +15,13 @@ crossings in a run of their own after its entries were rewritten.
      - Result
    * - lvs, routing, grid, placement, structure, macros, size, design
      - pass
+   * - clocks, sdc, constrained, exceptions, corners, parasitics
+     - pass (clocks 44 of 44, sdc 40 of 40, constrained 33 of 33)
    * - gatesim
      - pass, 20 of 20 (ten runs on the synthesized and the final netlist)
    * - power, ir
-     - pass; IR fed at 68 points a net under the bumps
+     - pass; the top's own cells draw 5.9 mW; IR 0.62% (VDD) and 0.73% (VSS)
+       fed at 68 points a net under the bumps
    * - slack
      - fail: setup -6.8 ps at SS (30 ends), hold -75.9 ps at SS (19 ends)
        and -65.7 ps at FF (28 ends), all on port feedthroughs into the
@@ -49,3 +52,10 @@ port of the final netlist"). The scan shift simulation through all 16 chains
 on the routed netlists stands in for those pins. The slew misses are on the
 long wires from the partitions' scan outputs to the band's lockup latches,
 which the top's repair did not buffer.
+
+The verdict was SIGNOFF FAIL with 18 checks passed. Three more items failed
+only because of how the run was cut: ``levels`` wants a run of the
+partition's own that has judged its GDS, and the partition's run
+(signoff-5) was still going; ``goals`` needs the MBIST figure from the bench,
+which this run left out; ``record`` needs a row in ``runs/signoff.csv``,
+which only a whole run with ``--record`` writes.
