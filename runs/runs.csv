@@ -52,3 +52,4 @@ top-mut4,a6b710a,ime_top,mutants,,,,,,,,"first mutants run that judges anything:
 top-eco-4,7cf7d47,ime_top,eco,42202,4255.7,-6.8,,-75.9,,0,"on partition final-5; stations balanced after the tree; 999 hold buffers in the repair, 21,311 in the top in all; 2,245 nets rerouted, no router violation; skew 90.4 ps SS and 46.2 ps FF at the top, 107.5 and 76.0 ps with all partitions; SLVT 19.5%; scan, reset and MBIST checks pass on the routed netlists (MBIST 12,040 cycles)"
 top-signoff-1,7cf7d47,ime_top,signoff,42202,4255.7,-6.8,,-75.9,,,"layout of top-eco-4; every check but drc, mutants, bench, coverage and crossings; FAIL slack (port feedthroughs), electrical (7 scan wires at most 0.337 ns), equiv and rtl (16 partition scan_in pins); lvs, gatesim 20 of 20, power, ir, routing, grid and structure pass; crossings in a separate run: 17 of 19, every crossing listed"
 ci-1,c74da36,ime_top,ci,,,,,,,,"fresh clone, empty HOME, under load from two sign-off runs: 8 of 9 steps passed in 2,380 s; the mutants step caught 26 of 30 and 14 of 20 (both bars met) but failed on its now stale pending row; coverage 99.94% of lines, 99.08% of branches"
+signoff-5,7cf7d47,ime_channel,signoff,50540,7580.7,,,,,0,"layout of final-5; FAIL: electrical (chan_id[1] unbuffered), record (synth cells 45,067 against 43,896 recorded), mutants only on a stale pending row (27 of 30 and 15 of 20 caught, both bars met); ir open at 0.558%; slack 90 of 90, drc, lvs, equiv, rtl, gatesim 20 of 20, crossings, bench, coverage and power (49.9 mW) pass"

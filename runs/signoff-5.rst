@@ -19,7 +19,7 @@ whole, with ``-j 4`` while the top's runs shared the machine.
    * - bench, coverage
      - pass
    * - power
-     - pass
+     - pass, 49.9 mW
    * - electrical
      - fail: ``chan_id[1]`` reaches logic with no buffer between
    * - ir
@@ -29,7 +29,13 @@ whole, with ``-j 4`` while the top's runs shared the machine.
    * - gatesim
      - pass, 20 of 20
    * - mutants
-     - still running when this record was written; at the top, the same bench meets both bars (run ci-1)
+     - both bars met: 27 of 30 over all modules (90%), 15 of 20 in control
+       logic (75%); the item failed only on the pending row that the
+       mutants' earlier failure had left, which has since been removed
+   * - record
+     - fail: 45,067 synthesized cells against 43,896 recorded in run
+       signoff-2, beyond the 878 allowed; a whole run with ``--record`` has
+       not been made since
 
 The port-buffer miss is new. Earlier layouts had a buffer on every input
 port, and timing repair took out the one on ``chan_id[1]``, which the top
@@ -40,3 +46,7 @@ straps were asked to run through a 1.62 um halo to the M6 strap below the
 6 um macro, but the grid builder keeps an instance grid's straps within the
 macro (they still span y = 2.544 to 8.016 um), so the macro's whole current
 still rises through the vias of one M6 strap of each supply.
+
+The verdict was SIGNOFF FAIL with 25 checks passed: mutants (the stale
+pending row), electrical and record failed, and ir stayed open on its
+pending rows.
