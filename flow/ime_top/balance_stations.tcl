@@ -3,7 +3,6 @@
 set block [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster $::env(TRUNK_DELAY_BUFFER)]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 proc arrival { pin } {
   return [get_property [get_pins $pin] arrival_max_rise]
@@ -74,7 +73,6 @@ for { set station 0 } { $station < [llength $::clock_leaves] } { incr station } 
     set output [$driver findITerm Y]
     $output disconnect
     lassign [$driver getLocation] x y
-    set net "NULL"
     for { set index 1 } { $index <= $change } { incr index } {
       set name "${prefix}_delay[expr {$count + $index}]"
       set inst [odb::dbInst_create $block $delay_master $name]
