@@ -14,6 +14,7 @@
     "rtl/ime_fifo.sv",
     "rtl/ime_host_if.sv",
     "rtl/ime_mbist.sv",
+    "rtl/ime_port_buf.sv",
     "rtl/ime_regs.sv",
     "rtl/ime_reset_sync.sv",
     "rtl/ime_sbox.sv",

@@ -136,7 +136,8 @@ module ime_channel
   logic [DATA_W-1:0]   req_data;
   logic [MASK_W-1:0]   req_mask;
   logic                rsp_valid;
-  logic                rsp_ready;
+  logic                rsp_room;
+  logic                rsp_room_two;
   logic [DATA_W-1:0]   rsp_data;
   logic                rsp_error;
 
@@ -176,13 +177,15 @@ module ime_channel
     .req_data       (req_data),
     .req_mask       (req_mask),
     .rsp_valid      (rsp_valid),
-    .rsp_ready      (rsp_ready),
+    .rsp_room       (rsp_room),
+    .rsp_room_two   (rsp_room_two),
     .rsp_data       (rsp_data),
     .rsp_error      (rsp_error)
   );
 
   logic                sreq_valid;
-  logic                sreq_ready;
+  logic                sreq_room;
+  logic                sreq_room_two;
   logic                sreq_write;
   logic [ADDR_W-1:0]   sreq_addr;
   logic [DATA_W-1:0]   sreq_data;
@@ -203,7 +206,8 @@ module ime_channel
     .sched_rsp_ready (sched_rsp_ready),
     .sched_rsp_data  (sched_rsp_data),
     .req_valid       (sreq_valid),
-    .req_ready       (sreq_ready),
+    .req_room        (sreq_room),
+    .req_room_two    (sreq_room_two),
     .req_write       (sreq_write),
     .req_addr        (sreq_addr),
     .req_data        (sreq_data),
@@ -512,18 +516,18 @@ module ime_channel
     .req_addr            (req_addr),
     .req_mask            (req_mask),
     .rsp_valid           (rsp_valid),
-    .rsp_ready           (rsp_ready),
+    .rsp_room            (rsp_room),
+    .rsp_room_two        (rsp_room_two),
     .rsp_error           (rsp_error),
     .rsp_bypass          (rsp_bypass),
     .rsp_zero            (rsp_zero),
-    .host_rsp_stalled    (host_rsp_valid && !host_rsp_ready),
     .sreq_valid          (sreq_valid),
-    .sreq_ready          (sreq_ready),
+    .sreq_room           (sreq_room),
+    .sreq_room_two       (sreq_room_two),
     .sreq_write          (sreq_write),
     .sreq_addr           (sreq_addr),
     .sreq_mask           (sreq_mask),
     .sreq_sel            (sreq_sel),
-    .sched_req_stalled   (sched_req_valid && !sched_req_ready),
     .srsp_valid          (srsp_valid),
     .fill_valid          (fill_valid),
     .dec_in_valid        (dec_in_valid),

@@ -20,7 +20,8 @@ module ime_host_if (
   output logic [127:0] req_data,
   output logic [15:0]  req_mask,
   input  logic         rsp_valid,
-  output logic         rsp_ready,
+  output logic         rsp_room,
+  output logic         rsp_room_two,
   input  logic [127:0] rsp_data,
   input  logic         rsp_error
 );
@@ -48,14 +49,15 @@ module ime_host_if (
 
   assign host_rsp_valid = rsp_skid_valid && rst_n;
 
-  ime_skid #(
+  ime_port_buf #(
     .WIDTH (129)
   ) u_rsp (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (rsp_valid),
-    .in_ready  (rsp_ready),
     .in_data   ({rsp_error, rsp_data}),
+    .room      (rsp_room),
+    .room_two  (rsp_room_two),
     .out_valid (rsp_skid_valid),
     .out_ready (host_rsp_ready),
     .out_data  ({host_rsp_error, host_rsp_data})

@@ -13,7 +13,8 @@ module ime_sched_if (
   input  logic [127:0] sched_rsp_data,
 
   input  logic         req_valid,
-  output logic         req_ready,
+  output logic         req_room,
+  output logic         req_room_two,
   input  logic         req_write,
   input  logic [33:0]  req_addr,
   input  logic [127:0] req_data,
@@ -28,14 +29,15 @@ module ime_sched_if (
 
   assign sched_req_valid = req_skid_valid && rst_n;
 
-  ime_skid #(
+  ime_port_buf #(
     .WIDTH (179)
   ) u_req (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (req_valid),
-    .in_ready  (req_ready),
     .in_data   ({req_write, req_addr, req_data, req_mask}),
+    .room      (req_room),
+    .room_two  (req_room_two),
     .out_valid (req_skid_valid),
     .out_ready (sched_req_ready),
     .out_data  ({sched_req_write, sched_req_addr, sched_req_data, sched_req_mask})

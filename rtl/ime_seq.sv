@@ -26,19 +26,19 @@ module ime_seq
   input  logic [ADDR_W-1:0]   req_addr,
   input  logic [MASK_W-1:0]   req_mask,
   output logic                rsp_valid,
-  input  logic                rsp_ready,
+  input  logic                rsp_room,
+  input  logic                rsp_room_two,
   output logic                rsp_error,
   output logic                rsp_bypass,
   output logic                rsp_zero,
-  input  logic                host_rsp_stalled,
 
   output logic                sreq_valid,
-  input  logic                sreq_ready,
+  input  logic                sreq_room,
+  input  logic                sreq_room_two,
   output logic                sreq_write,
   output logic [ADDR_W-1:0]   sreq_addr,
   output logic [MASK_W-1:0]   sreq_mask,
   output logic [1:0]          sreq_sel,
-  input  logic                sched_req_stalled,
   input  logic                srsp_valid,
   output logic                fill_valid,
 
@@ -668,8 +668,8 @@ module ime_seq
   logic                grant_read;
   logic                read_ready;
 
-  // the port buffer stays open next cycle unless its output stalls while a beat lands
-  assign sched_credit = sreq_ready && !(land_valid && sched_req_stalled);
+  // a beat landing now takes one of the port buffer's free entries
+  assign sched_credit = land_valid ? sreq_room_two : sreq_room;
   assign writer_burst = writer_active && writer_beat != 3'd0;
   assign writer_start = writer_active && writer_beat == 3'd0;
   // an encrypted partial write needs its engine slot's buffer slot before its read goes out
@@ -889,10 +889,10 @@ module ime_seq
   logic        rsp_last;
   logic        rsp_done;
 
-  assign bypass = dec_plain_read && rsp_ready && !rsp_land_valid && order_valid && !order_head.carve
+  assign bypass = dec_plain_read && rsp_room && !rsp_land_valid && order_valid && !order_head.carve
                   && order_head.entry == dec_entry && rsp_beat == dec_beat
                   && entry_ready_beats[dec_entry] == {1'b0, dec_beat};
-  assign host_credit = rsp_ready && !((rsp_land_valid || bypass) && host_rsp_stalled);
+  assign host_credit = rsp_land_valid || bypass ? rsp_room_two : rsp_room;
   assign rsp_stage_want = host_credit && order_valid && !order_head.carve
                           && entry_ready_beats[order_head.entry] > {1'b0, rsp_beat};
   assign rsp_zero_issue = host_credit && order_valid && order_head.carve;
