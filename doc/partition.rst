@@ -18,7 +18,9 @@ sequencer ``ime_seq`` holds the tables and makes every choice, and
    * - Unit
      - Contents
    * - ``ime_host_if``, ``ime_sched_if``
-     - Registered ports, two beats of buffering in each direction
+     - Registered ports, two beats of buffering on the request into the
+       engine and the scheduler's responses, three on the host responses and
+       the scheduler requests
    * - ``ime_cfg``
      - Broadcast input register, pending and active keys, regions, carve-out
        base, engine enable, flush request, key commit sequence
@@ -240,6 +242,15 @@ the next ready write is taken up as the last beat of the previous one is
 chosen, so write bursts follow each other without a gap. Each
 read is recorded in the read tracking queue, which tells for every
 returning beat whether it is check-line or line data and for which entry.
+
+The port buffers of the scheduler requests and the host responses hold
+three beats: the port register and two entries behind it. Each reports from
+registers whether one and whether two entries are free. A beat may be chosen
+when one entry is free and no beat enters the buffer in the same cycle, or
+when two are free. The port's ready therefore reaches only the port register
+and the buffer's counts, and never the sequencer's choice, which leaves the
+top a timing window at these pins (review finding P1). With ready held high
+the buffer holds one beat and a beat can be chosen every cycle.
 
 Host response
 -------------

@@ -123,7 +123,7 @@ rate holds at ``R = 3`` too.
      - Hsiao (72,64) encode and correct, two words a beat
    * - link ports
      - ``ime_host_if``, ``ime_sched_if``
-     - registered valid/ready ports with skid buffers
+     - registered valid/ready ports, three-beat buffers on the engine's outputs
    * - configuration
      - ``ime_cfg``
      - shadow keys, regions and carve-out base loaded from the spine
