@@ -65,6 +65,8 @@ export IO_PLACER_V = M5
 
 # repair
 export HOLD_SLACK_MARGIN = 10
+# the port buffers must stay, since the top counts on one cell behind every pin
+export SKIP_BUFFER_REMOVAL = 1
 export PRE_RESIZE_TCL = $(CHANNEL_FLOW)/split_ports.tcl
 
 # clock tree

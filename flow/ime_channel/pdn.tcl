@@ -15,7 +15,9 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # macro rails to M5 straps of their own at a fifth of the core pitch
-# each macro's supply enters its M4 rails between the straps, and at 5.4 um the rails alone gave it 1.5% of drop
+# each macro's supply enters its M4 rails between the straps, and at 5.4 um the rails alone gave it 1.5% of drop.
+# the 6 um tag macro meets one M6 strap of each supply, so its straps carry the current sideways: at 0.216 um
+# its drop fell from 0.56% to 0.34% on the layout of run final-5, against 0.40% for twice the straps at 0.12 um.
 set macro_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   if { [[$inst getMaster] isBlock] } {
@@ -24,6 +26,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells [lsort -unique $macro_masters] \
   -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.6
+add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.072 -pitch 1.08 -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
