@@ -60,6 +60,7 @@ export SCAN_CLOCKS = clk reg_clk
 export PARTITION_CHAINS = 2
 export SCAN_ENABLE_NET = u_scan_clear/scan_shift_en
 export SCAN_BAND = 10.8
+export SCAN_END_AVOID = *sync*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 
 # placement
@@ -74,6 +75,8 @@ export IO_PLACER_V = M5
 
 # repair
 export HOLD_SLACK_MARGIN = 10
+# the estimates read the slew on long partition outputs 5% under the extracted layout (run top-signoff-1)
+export SLEW_MARGIN = 20
 
 # clock tree: the core clock trunk by hand, the tree builder below its leaves
 export PRE_CTS_TCL = $(TOP_FLOW)/clock_trunk.tcl
@@ -81,9 +84,10 @@ export TRUNK_BUFFER = BUFx12f_ASAP7_75t_R
 export TRUNK_HOPS_PER_STEP = 2
 export TRUNK_ROW = 12
 export TRUNK_DELAY_BUFFER = BUFx2_ASAP7_75t_R
-# delay buffers after each station's sibling, west to east, and after the west branch, from the arrivals of run top-clock-2
+# delay buffers after each station's sibling, west to east, from the arrivals of run top-clock-2
 export TRUNK_STATION_DELAYS = 3 4 5 3 7 7 7 7
-export TRUNK_WEST_DELAY = 2
+# a third buffer on the west branch moves the top's registers later, toward the partitions' (107.5 ps apart in run top-signoff-1)
+export TRUNK_WEST_DELAY = 3
 export CTS_BUF_CELL = BUFx4_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl

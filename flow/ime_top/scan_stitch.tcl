@@ -59,6 +59,8 @@ proc append_run { block suffix chain items_name previous_name latches_name run }
   if { $run == {} } {
     return
   }
+  # a run ends at a lockup latch or a port, and neither may hang on a synchronizer's first stage
+  set run [settle_chain_end $run $::env(SCAN_END_AVOID)]
   if { $previous != "" } {
     # the latch takes the clock of the run that it leads into
     lappend items [lockup_latch $block $suffix [lindex $run 0] [lindex $run 0] "scan_lockup_${chain}_$latches"]
