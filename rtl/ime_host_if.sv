@@ -27,18 +27,33 @@ module ime_host_if (
 );
 
   // request
-  logic req_skid_ready;
+  // every accepted beat lands in a register with no enable, and ready counts it as already held
+  logic         landed;
+  logic [178:0] landed_data;
+  logic         req_room;
+  logic         req_room_two;
 
-  assign host_req_ready = req_skid_ready && rst_n;
+  assign host_req_ready = (landed ? req_room_two : req_room) && rst_n;
 
-  ime_skid #(
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      landed <= 1'b0;
+      landed_data <= '0;
+    end else begin
+      landed <= host_req_valid && host_req_ready;
+      landed_data <= {host_req_write, host_req_addr, host_req_data, host_req_mask};
+    end
+  end
+
+  ime_port_buf #(
     .WIDTH (179)
   ) u_req (
     .clk       (clk),
     .rst_n     (rst_n),
-    .in_valid  (host_req_valid),
-    .in_ready  (req_skid_ready),
-    .in_data   ({host_req_write, host_req_addr, host_req_data, host_req_mask}),
+    .in_valid  (landed),
+    .in_data   (landed_data),
+    .room      (req_room),
+    .room_two  (req_room_two),
     .out_valid (req_valid),
     .out_ready (req_ready),
     .out_data  ({req_write, req_addr, req_data, req_mask})

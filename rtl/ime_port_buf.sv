@@ -12,51 +12,54 @@ module ime_port_buf #(
   output logic [WIDTH-1:0] out_data
 );
 
-  // room and room_two are registered, so the sender grants from its own state
-  // and the port's ready reaches only the output register and the counts
-  logic [WIDTH-1:0] store [2];
-  logic             write_pointer;
-  logic             read_pointer;
-  logic [1:0]       stored;
-  logic             out_open;
-  logic             out_load;
+  // the oldest of three entries drives the port through a one-hot multiplexer, and room and room_two are
+  // registered, so the port's ready reaches only the pointers and counts and the sender grants from its own state
+  logic [WIDTH-1:0] store [3];
+  logic [2:0]       write_select;
+  logic [2:0]       read_select;
+  logic [1:0]       held;
   logic [1:0]       held_next;
+  logic             pop;
 
-  assign out_open = !out_valid || out_ready;
-  assign out_load = out_open && (stored != 2'd0 || in_valid);
-  assign held_next = stored + 2'(in_valid) + 2'(out_valid && !out_ready);
+  assign pop = out_valid && out_ready;
+  assign held_next = held + 2'(in_valid) - 2'(pop);
 
-  // every beat is written behind the output register, and passes straight on when nothing waits
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      store[0] <= '0;
-      store[1] <= '0;
-    end else if (in_valid) begin
-      store[write_pointer] <= in_data;
+    for (int entry = 0; entry < 3; entry++) begin
+      if (!rst_n) begin
+        store[entry] <= '0;
+      end else if (in_valid && write_select[entry]) begin
+        store[entry] <= in_data;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
-      stored <= '0;
+      write_select <= 3'b001;
+      read_select <= 3'b001;
+      held <= '0;
       out_valid <= 1'b0;
-      out_data <= '0;
       room <= 1'b1;
       room_two <= 1'b1;
     end else begin
-      write_pointer <= write_pointer ^ in_valid;
-      read_pointer <= read_pointer ^ out_load;
-      stored <= stored + 2'(in_valid) - 2'(out_load);
+      if (in_valid) begin
+        write_select <= {write_select[1:0], write_select[2]};
+      end
+      if (pop) begin
+        read_select <= {read_select[1:0], read_select[2]};
+      end
+      held <= held_next;
+      out_valid <= held_next != 2'd0;
       room <= held_next != 2'd3;
       room_two <= held_next <= 2'd1;
-      if (out_open) begin
-        out_valid <= stored != 2'd0 || in_valid;
-      end
-      if (out_load) begin
-        out_data <= stored != 2'd0 ? store[read_pointer] : in_data;
-      end
+    end
+  end
+
+  always_comb begin
+    out_data = '0;
+    for (int entry = 0; entry < 3; entry++) begin
+      out_data = out_data | (store[entry] & {WIDTH{read_select[entry]}});
     end
   end
 

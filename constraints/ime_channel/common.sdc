@@ -82,13 +82,6 @@ set_input_delay {*}$clk_mean -min 0 [get_ports -filter "direction == input" sche
 set_output_delay {*}$clk_mean -max $sched_budget [get_ports -filter "direction == output" sched_*]
 set_output_delay {*}$clk_mean -min 0 [get_ports -filter "direction == output" sched_*]
 
-# the handshake inputs fan out to whole port registers and to a few counts beside them, and the top's derated trunk
-# leaves them about 250 ps between setup and hold at SS (run top-signoff-1). the flow pads their short branches
-# by 80 ps so that the spread between their first and last register stays inside that window.
-if {$ime_mode eq "flow"} {
-  set_input_delay {*}$clk_mean -min -80 [get_ports {host_req_valid host_rsp_ready sched_req_ready sched_rsp_valid}]
-}
-
 # spine
 set spine_inputs [get_ports {bc_* evt_ready chan_id*}]
 set spine_outputs [get_ports {evt_valid evt_kind* evt_data* key_pending flush_done bist_quiesced bist_fail*}]
