@@ -18,9 +18,9 @@ sequencer ``ime_seq`` holds the tables and makes every choice, and
    * - Unit
      - Contents
    * - ``ime_host_if``, ``ime_sched_if``
-     - Registered ports, two beats of buffering on the request into the
-       engine and the scheduler's responses, three on the host responses and
-       the scheduler requests
+     - Registered ports: a landing register and three beats of buffering on
+       the host requests, three beats on the host responses and the scheduler
+       requests, two on the scheduler responses
    * - ``ime_cfg``
      - Broadcast input register, pending and active keys, regions, carve-out
        base, engine enable, flush request, key commit sequence
@@ -104,6 +104,10 @@ macro, as :doc:`ordering` requires.
 Request intake and admission
 ----------------------------
 
+Every beat that the host port accepts lands in a register with no enable and
+passes to a three-beat buffer in the next cycle. ``host_req_ready`` is taken
+from the buffer's registered room flags, counting a beat in the landing
+register as held, so ``host_req_valid`` reaches one register through one gate.
 Intake classifies a request from its first beat. A line at or above the
 carve-out base is a carve-out line. A line inside an enabled region with the
 encrypt bit set is encrypted. A read takes a staging slot and enters the
@@ -244,13 +248,14 @@ read is recorded in the read tracking queue, which tells for every
 returning beat whether it is check-line or line data and for which entry.
 
 The port buffers of the scheduler requests and the host responses hold
-three beats: the port register and two entries behind it. Each reports from
-registers whether one and whether two entries are free. A beat may be chosen
-when one entry is free and no beat enters the buffer in the same cycle, or
-when two are free. The port's ready therefore reaches only the port register
-and the buffer's counts, and never the sequencer's choice, which leaves the
-top a timing window at these pins (review finding P1). With ready held high
-the buffer holds one beat and a beat can be chosen every cycle.
+three beats, and the oldest beat drives the port through a multiplexer with a
+registered one-hot select. Each buffer reports from registers whether one and
+whether two entries are free. A beat may be chosen when one entry is free and
+no beat enters the buffer in the same cycle, or when two are free. The port's
+ready therefore reaches only the buffer's pointers and counts, and never the
+sequencer's choice or a whole data register, which leaves the top a timing
+window at these pins (review finding P1). With ready held high the buffer
+holds one beat and a beat can be chosen every cycle.
 
 Host response
 -------------
