@@ -30,18 +30,23 @@ module ime_host_if (
   // every accepted beat lands in a register with no enable, and ready counts it as already held
   logic         landed;
   logic [178:0] landed_data;
-  logic         req_room;
-  logic         req_room_two;
+  logic         accept;
+  logic         ready;
+  logic         req_room_next;
+  logic         req_room_two_next;
 
-  assign host_req_ready = (landed ? req_room_two : req_room) && rst_n;
+  assign host_req_ready = ready && rst_n;
+  assign accept = host_req_valid && host_req_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       landed <= 1'b0;
       landed_data <= '0;
+      ready <= 1'b1;
     end else begin
-      landed <= host_req_valid && host_req_ready;
+      landed <= accept;
       landed_data <= {host_req_write, host_req_addr, host_req_data, host_req_mask};
+      ready <= accept ? req_room_two_next : req_room_next;
     end
   end
 
@@ -52,8 +57,10 @@ module ime_host_if (
     .rst_n     (rst_n),
     .in_valid  (landed),
     .in_data   (landed_data),
-    .room      (req_room),
-    .room_two  (req_room_two),
+    .room      (),
+    .room_two  (),
+    .room_next     (req_room_next),
+    .room_two_next (req_room_two_next),
     .out_valid (req_valid),
     .out_ready (req_ready),
     .out_data  ({req_write, req_addr, req_data, req_mask})
@@ -73,6 +80,8 @@ module ime_host_if (
     .in_data   ({rsp_error, rsp_data}),
     .room      (rsp_room),
     .room_two  (rsp_room_two),
+    .room_next     (),
+    .room_two_next (),
     .out_valid (rsp_skid_valid),
     .out_ready (host_rsp_ready),
     .out_data  ({host_rsp_error, host_rsp_data})

@@ -7,6 +7,8 @@ module ime_port_buf #(
   input  logic [WIDTH-1:0] in_data,
   output logic             room,
   output logic             room_two,
+  output logic             room_next,
+  output logic             room_two_next,
   output logic             out_valid,
   input  logic             out_ready,
   output logic [WIDTH-1:0] out_data
@@ -18,11 +20,14 @@ module ime_port_buf #(
   logic [2:0]       write_select;
   logic [2:0]       read_select;
   logic [1:0]       held;
-  logic [1:0]       held_next;
+  logic [1:0]       held_kept;
   logic             pop;
 
+  // counts after this cycle are formed before the port's ready, which only picks between them
   assign pop = out_valid && out_ready;
-  assign held_next = held + 2'(in_valid) - 2'(pop);
+  assign held_kept = held + 2'(in_valid);
+  assign room_next = pop || held_kept != 2'd3;
+  assign room_two_next = pop ? held_kept != 2'd3 : held_kept <= 2'd1;
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < 3; entry++) begin
@@ -49,10 +54,10 @@ module ime_port_buf #(
       if (pop) begin
         read_select <= {read_select[1:0], read_select[2]};
       end
-      held <= held_next;
-      out_valid <= held_next != 2'd0;
-      room <= held_next != 2'd3;
-      room_two <= held_next <= 2'd1;
+      held <= pop ? held_kept - 2'd1 : held_kept;
+      out_valid <= pop ? held_kept >= 2'd2 : held_kept != 2'd0;
+      room <= room_next;
+      room_two <= room_two_next;
     end
   end
 

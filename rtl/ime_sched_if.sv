@@ -38,6 +38,8 @@ module ime_sched_if (
     .in_data   ({req_write, req_addr, req_data, req_mask}),
     .room      (req_room),
     .room_two  (req_room_two),
+    .room_next     (),
+    .room_two_next (),
     .out_valid (req_skid_valid),
     .out_ready (sched_req_ready),
     .out_data  ({sched_req_write, sched_req_addr, sched_req_data, sched_req_mask})

@@ -82,6 +82,11 @@ set_input_delay {*}$clk_mean -min 0 [get_ports -filter "direction == input" sche
 set_output_delay {*}$clk_mean -max $sched_budget [get_ports -filter "direction == output" sched_*]
 set_output_delay {*}$clk_mean -min 0 [get_ports -filter "direction == output" sched_*]
 
+# the top's derated trunk leaves its handshake pins about 100 ps of setup time at SS (base layout of run top-eco-5),
+# so their paths inside are held 200 ps tighter than the link budget
+set handshake_budget [expr {$host_budget + 200}]
+set_input_delay {*}$clk_mean -max $handshake_budget [get_ports {host_req_valid host_rsp_ready sched_req_ready sched_rsp_valid}]
+
 # spine
 set spine_inputs [get_ports {bc_* evt_ready chan_id*}]
 set spine_outputs [get_ports {evt_valid evt_kind* evt_data* key_pending flush_done bist_quiesced bist_fail*}]
