@@ -25,6 +25,8 @@ module ime_tb_host
   logic [8*128-1:0] held_rsp_data;
   logic [7:0] held_rsp_error;
   logic [7:0] rsp_stalled;
+  int pattern_step [CHANNELS];
+  int stall_length [CHANNELS];
 
   initial begin
     req_valid = '0;
@@ -38,6 +40,8 @@ module ime_tb_host
       beat[c] = 0;
       wait_cycles[c] = 0;
       mismatches[c] = 0;
+      pattern_step[c] = c;
+      stall_length[c] = 0;
     end
     rsp_stalled = '0;
   end
@@ -92,10 +96,26 @@ module ime_tb_host
             check_beat(c, rsp_data[128*c +: 128], rsp_error[c]);
           end
         end
+        // stalls as seen at the pins
+        if (rsp_valid[c] && !rsp_ready[c]) begin
+          host_stall_cycles[c]++;
+          if (!rsp_stalled[c]) begin
+            host_first_stalls[c]++;
+          end
+          stall_length[c]++;
+          if (stall_length[c] > host_longest_stall[c]) begin
+            host_longest_stall[c] = stall_length[c];
+          end
+        end else begin
+          stall_length[c] = 0;
+        end
+
         rsp_stalled[c] <= rsp_valid[c] && !rsp_ready[c];
         held_rsp_data[128*c +: 128] <= rsp_data[128*c +: 128];
         held_rsp_error[c] <= rsp_error[c];
-        rsp_ready[c] <= ($urandom_range(99) >= host_stall_percent);
+        rsp_ready[c] <= next_ready(host_ready_pattern[c], pattern_step[c], host_first_drop[c], rsp_valid[c],
+                                   host_stall_percent);
+        pattern_step[c]++;
 
         // request side
         if (req_valid[c] && req_ready[c]) begin

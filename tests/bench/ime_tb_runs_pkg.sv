@@ -141,7 +141,9 @@ package ime_tb_runs_pkg;
       status = out[33:0];
     endtask
 
+    // tms stays high from before the reset until the next step
     static task tap_pulse_reset(input realtime width);
+      tap_reset_tms = 1'b1;
       trst_pin = 1'b0;
       #(width);
       trst_pin = 1'b1;
@@ -602,6 +604,10 @@ package ime_tb_runs_pkg;
       drain("evictions", 60000);
       void'(compare_dram(1'b0, "ordering"));
 
+      run_ready_patterns();
+      host_stall_percent = 25;
+      sched_stall_percent = 25;
+
       // responses held back for a long time, then released
       host_stall_percent = 100;
       for (int c = 0; c < CHANNELS; c++) begin
@@ -678,6 +684,92 @@ package ime_tb_runs_pkg;
       csr_write(CONTROL, 32'd3);
       wait_flush(20000);
       void'(compare_dram(1'b1, "ordering after flush"));
+    endtask
+
+    // single drops, every other cycle, two and three cycles low and a long hold, in turn on every channel from its
+    // own phase, and on channels 4 to 7 also a drop in the first cycle a beat is presented
+    static task set_ready_patterns(input bit host);
+      string pattern;
+      string rotated;
+      pattern = "1110111011101010101011001100111000111000101100111000111101111";
+      for (int i = 0; i < 40; i++) begin
+        pattern = {pattern, "0"};
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        rotated = {pattern.substr(11 * c, pattern.len() - 1), pattern.substr(0, 11 * c - 1)};
+        host_ready_pattern[c] = host ? rotated : "";
+        host_first_drop[c] = host && c >= 4;
+        sched_ready_pattern[c] = host ? "" : rotated;
+        sched_first_drop[c] = !host && c >= 4;
+      end
+    endtask
+
+    static task check_stalls(input bit host, input string when);
+      for (int c = 0; c < CHANNELS; c++) begin
+        int cycles;
+        int first;
+        int longest;
+        cycles = host ? host_stall_cycles[c] : sched_stall_cycles[c];
+        first = host ? host_first_stalls[c] : sched_first_stalls[c];
+        longest = host ? host_longest_stall[c] : sched_longest_stall[c];
+        $display("%s: channel %0d held %0d beats for %0d cycles, longest %0d", when, c, first, cycles, longest);
+        if (!host) begin
+          $display("%s: channel %0d held %0d check-line write-back beats", when, c, sched_write_back_stalls[c]);
+        end
+        if (first == 0 || longest < 20 || (!host && sched_write_back_stalls[c] == 0)) begin
+          fail($sformatf("%s: channel %0d pattern did not hold the beats it should", when, c));
+        end
+      end
+    endtask
+
+    static task run_ready_patterns();
+      logic [27:0] line;
+
+      // host responses: plaintext hits, encrypted and carve-out reads back to back
+      for (int c = 0; c < CHANNELS; c++) begin
+        preload_lines(c, PLAIN_LINES + 28'h400, 16);
+        preload_lines(c, ENCRYPTED_LINES + 28'h400, 16);
+        host_read(c, PLAIN_LINES + 28'h400);
+        host_read(c, PLAIN_LINES + 28'h408);
+      end
+      drain("ready pattern warm-up");
+      set_ready_patterns(1'b1);
+      clear_stall_counts();
+      for (int c = 0; c < CHANNELS; c++) begin
+        for (int i = 0; i < 16; i++) begin
+          host_read(c, PLAIN_LINES + 28'h400 + 28'(i));
+          host_read(c, PLAIN_LINES + 28'h400 + 28'((i + 7) % 16));
+          if (i % 2 == 0) begin
+            host_read(c, ENCRYPTED_LINES + 28'h400 + 28'(i));
+          end
+          if (i % 4 == 1) begin
+            host_read(c, DEFAULT_CARVE + 28'h20 + 28'(i));
+          end
+          host_read(c, PLAIN_LINES + 28'h400 + 28'((i + 3) % 16));
+        end
+      end
+      drain("host ready patterns");
+      check_stalls(1'b1, "host ready patterns");
+
+      // scheduler requests: line writes, and check-line write-backs as more check lines than the cache holds are dirtied
+      set_ready_patterns(1'b0);
+      clear_stall_counts();
+      for (int c = 0; c < CHANNELS; c++) begin
+        for (int i = 0; i < 72; i++) begin
+          line = (c % 2 == 0 ? ENCRYPTED_LINES : PLAIN_LINES) + 28'h3000 + 28'(8 * i + i % 8);
+          host_write(c, line, random_line(), i % 4 == 0 ? random_partial_mask() : '1);
+          if (i % 6 == 5) begin
+            host_read(c, line);
+          end
+        end
+      end
+      drain("scheduler ready patterns", 60000);
+      check_stalls(1'b0, "scheduler ready patterns");
+      for (int c = 0; c < CHANNELS; c++) begin
+        sched_ready_pattern[c] = "";
+        sched_first_drop[c] = 1'b0;
+      end
+      void'(compare_dram(1'b0, "ready patterns"));
     endtask
 
     static task wait_flush(input int timeout_cycles);
@@ -1189,9 +1281,7 @@ package ime_tb_runs_pkg;
       #0.29ns;
       core_rst_n = 1'b0;
       register_rst_n = 1'b0;
-      trst_pin = 1'b0;
-      #10ns;
-      trst_pin = 1'b1;
+      tap_pulse_reset(10ns);
       fork
         begin
           repeat (8) @(register_tick);

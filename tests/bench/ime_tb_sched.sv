@@ -38,6 +38,8 @@ module ime_tb_sched
   logic [8*128-1:0] held_data;
   logic [8*16-1:0] held_mask;
   logic [7:0] held_write;
+  int pattern_step [CHANNELS];
+  int stall_length [CHANNELS];
 
   initial begin
     rsp_valid = '0;
@@ -53,6 +55,8 @@ module ime_tb_sched
       check_writes[c] = 0;
       sched_data_writes[c] = 0;
       sched_pending[c] = 0;
+      pattern_step[c] = c;
+      stall_length[c] = 0;
     end
   end
 
@@ -138,12 +142,31 @@ module ime_tb_sched
             end
           end
         end
+        // stalls as seen at the pins
+        if (req_valid[c] && !req_ready[c]) begin
+          sched_stall_cycles[c]++;
+          if (!req_stalled[c]) begin
+            sched_first_stalls[c]++;
+            if (req_write[c] && is_carve(line)) begin
+              sched_write_back_stalls[c]++;
+            end
+          end
+          stall_length[c]++;
+          if (stall_length[c] > sched_longest_stall[c]) begin
+            sched_longest_stall[c] = stall_length[c];
+          end
+        end else begin
+          stall_length[c] = 0;
+        end
+
         req_stalled[c] <= req_valid[c] && !req_ready[c];
         held_write[c] <= req_write[c];
         held_addr[34*c +: 34] <= req_addr[34*c +: 34];
         held_data[128*c +: 128] <= req_data[128*c +: 128];
         held_mask[16*c +: 16] <= req_mask[16*c +: 16];
-        req_ready[c] <= ($urandom_range(99) >= sched_stall_percent);
+        req_ready[c] <= next_ready(sched_ready_pattern[c], pattern_step[c], sched_first_drop[c], req_valid[c],
+                                   sched_stall_percent);
+        pattern_step[c]++;
 
         // response beat
         if (rsp_valid[c] && rsp_ready[c]) begin

@@ -74,6 +74,7 @@ package ime_tb_state_pkg;
   logic tap_step_tms;
   logic tap_step_tdi;
   logic tap_step_tdo;
+  logic tap_reset_tms = 1'b1;
   int tap_requested = 0;
   int tap_completed = 0;
   longint unsigned tap_update_cycle = 0;
@@ -90,6 +91,48 @@ package ime_tb_state_pkg;
   // back-pressure from the neighbours: percent of cycles with ready low
   int host_stall_percent = 0;
   int sched_stall_percent = 0;
+
+  // fixed ready patterns, one character a cycle ('1' high, '0' low), repeated; empty leaves the random stalls
+  string host_ready_pattern [CHANNELS];
+  string sched_ready_pattern [CHANNELS];
+  bit host_first_drop [CHANNELS];
+  bit sched_first_drop [CHANNELS];
+
+  // stalls seen at the pins
+  int host_stall_cycles [CHANNELS];
+  int host_first_stalls [CHANNELS];
+  int host_longest_stall [CHANNELS];
+  int sched_stall_cycles [CHANNELS];
+  int sched_first_stalls [CHANNELS];
+  int sched_longest_stall [CHANNELS];
+  int sched_write_back_stalls [CHANNELS];
+
+  // ready for the next cycle
+  function automatic logic next_ready(input string pattern, input int step, input bit first_drop, input logic valid,
+                                      input int stall_percent);
+    logic ready;
+    if (pattern.len() == 0) begin
+      ready = $urandom_range(99) >= stall_percent;
+    end else begin
+      ready = pattern[step % pattern.len()] == "1";
+    end
+    if (first_drop && valid !== 1'b1) begin
+      ready = 1'b0;
+    end
+    return ready;
+  endfunction
+
+  function automatic void clear_stall_counts();
+    for (int c = 0; c < CHANNELS; c++) begin
+      host_stall_cycles[c] = 0;
+      host_first_stalls[c] = 0;
+      host_longest_stall[c] = 0;
+      sched_stall_cycles[c] = 0;
+      sched_first_stalls[c] = 0;
+      sched_longest_stall[c] = 0;
+      sched_write_back_stalls[c] = 0;
+    end
+  endfunction
 
   // configuration as software set it
 

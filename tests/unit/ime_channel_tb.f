@@ -7,6 +7,7 @@ rtl/ime_sram_2p.sv
 rtl/ime_stage.sv
 rtl/ime_reset_sync.sv
 rtl/ime_skid.sv
+rtl/ime_port_buf.sv
 rtl/ime_host_if.sv
 rtl/ime_sched_if.sv
 rtl/ime_ecc_enc.sv

@@ -35,9 +35,29 @@ module ime_link_tb;
   logic [33:0]  req_addr;
   logic [127:0] req_data;
   logic [15:0]  req_mask;
+  logic         req_room;
+  logic         req_room_two;
   logic         rsp_valid;
   logic         rsp_ready;
   logic [127:0] rsp_data;
+  logic         rsp_room;
+  logic         rsp_room_two;
+
+  // a beat enters a port buffer when one entry is free and none entered in the previous cycle, or two are free
+  logic req_push;
+  logic rsp_push;
+  logic req_pushed = 1'b0;
+  logic rsp_pushed = 1'b0;
+
+  assign req_ready = (req_room && !req_pushed) || req_room_two;
+  assign rsp_ready = (rsp_room && !rsp_pushed) || rsp_room_two;
+  assign req_push = req_valid && req_ready;
+  assign rsp_push = rsp_valid && rsp_ready;
+
+  always @(posedge clk) begin
+    req_pushed <= req_push;
+    rsp_pushed <= rsp_push;
+  end
 
   ime_host_if u_host (
     .clk            (clk),
@@ -58,8 +78,9 @@ module ime_link_tb;
     .req_addr       (req_addr),
     .req_data       (req_data),
     .req_mask       (req_mask),
-    .rsp_valid      (rsp_valid),
-    .rsp_ready      (rsp_ready),
+    .rsp_valid      (rsp_push),
+    .rsp_room       (rsp_room),
+    .rsp_room_two   (rsp_room_two),
     .rsp_data       (rsp_data),
     .rsp_error      (rsp_data[0] ^ rsp_data[127])
   );
@@ -76,8 +97,9 @@ module ime_link_tb;
     .sched_rsp_valid (sched_rsp_valid),
     .sched_rsp_ready (sched_rsp_ready),
     .sched_rsp_data  (sched_rsp_data),
-    .req_valid       (req_valid),
-    .req_ready       (req_ready),
+    .req_valid       (req_push),
+    .req_room        (req_room),
+    .req_room_two    (req_room_two),
     .req_write       (req_write),
     .req_addr        (req_addr),
     .req_data        (req_data),
@@ -92,6 +114,21 @@ module ime_link_tb;
   int errors = 0;
   int request_count = 0;
   int response_count = 0;
+
+  // beats held in each port buffer, and how often the sender had to wait or the buffer was full
+  int req_held = 0;
+  int rsp_held = 0;
+  int req_waits = 0;
+  int rsp_waits = 0;
+  int req_full = 0;
+  int rsp_full = 0;
+
+  task automatic check_room(input string side, input logic room, input logic room_two, input int held);
+    if (room !== (held < 3) || room_two !== (held < 2)) begin
+      $error("%s buffer holds %0d beats but reports room %b, room for two %b", side, held, room, room_two);
+      errors++;
+    end
+  endtask
 
   // drive at the falling edge, then score what the rising edge will take
   task automatic step(input int valid_percent, input int ready_percent);
@@ -109,6 +146,15 @@ module ime_link_tb;
     end
     sched_req_ready = $urandom_range(99) < ready_percent;
     host_rsp_ready = $urandom_range(99) < ready_percent;
+
+    check_room("request", req_room, req_room_two, req_held);
+    check_room("response", rsp_room, rsp_room_two, rsp_held);
+    req_full += req_held == 3 ? 1 : 0;
+    rsp_full += rsp_held == 3 ? 1 : 0;
+    req_waits += req_valid && !req_ready ? 1 : 0;
+    rsp_waits += rsp_valid && !rsp_ready ? 1 : 0;
+    req_held += (req_push ? 1 : 0) - (sched_req_valid && sched_req_ready ? 1 : 0);
+    rsp_held += (rsp_push ? 1 : 0) - (host_rsp_valid && host_rsp_ready ? 1 : 0);
 
     if (host_req_valid && host_req_ready) begin
       requests.push_back({host_req_write, host_req_addr, host_req_data, host_req_mask});
@@ -157,9 +203,23 @@ module ime_link_tb;
     rst_n = 1'b1;
 
     repeat (3000) step(60, 60);
+
+    // with ready held high a beat passes every cycle
+    repeat (20) step(100, 100);
+    req_waits = 0;
+    rsp_waits = 0;
     repeat (1000) step(100, 100);
+    if (req_waits != 0 || rsp_waits != 0) begin
+      $error("full rate: the sender waited %0d cycles on requests and %0d on responses", req_waits, rsp_waits);
+      errors++;
+    end
+
     repeat (1000) step(90, 40);
     repeat (40) step(0, 100);
+    if (req_full == 0 || rsp_full == 0) begin
+      $error("a port buffer never filled (request %0d cycles, response %0d cycles)", req_full, rsp_full);
+      errors++;
+    end
 
     // one beat parked on each side, then reset in mid cycle
     step(100, 100);
@@ -178,6 +238,8 @@ module ime_link_tb;
     expect_ports(1'b0, "after reset asserted");
     requests.delete();
     responses.delete();
+    req_held = 0;
+    rsp_held = 0;
     repeat (2) @(negedge clk);
     expect_ports(1'b0, "in reset");
     if (req_valid !== 1'b0 || rsp_valid !== 1'b0) begin
