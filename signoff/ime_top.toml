@@ -55,10 +55,10 @@ names = ["csr_addr[0]", "csr_addr[1]"]
 reason = "addresses are byte addresses of 32-bit registers, and csr_addr[1:0] is not decoded"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "gen_channel*.u_channel/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains are swapped in and stitched after placement, and the RTL leaves scan_out to the partitions"
+reason = "the chains are swapped in and stitched after placement, and the RTL leaves scan_out to the partitions. The stitching joins each partition's scan_in to a lockup latch where the RTL ties it, and with scan_en low the partitions never read it, so the comparison holds those pins at 0 on both sides"
 
 [[crossing]]
 scheme = "other"
