@@ -67,9 +67,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/repeaters.tcl
-export TOP_MAX_WIRE_LENGTH = 200
+# wires of 70 to 100 um behind small repair buffers read up to 0.50 ns of slew once routed in the bands (run top-eco-6)
+export TOP_MAX_WIRE_LENGTH = 100
 export TOP_HOP_BUFFER = BUFx12f_ASAP7_75t_SL
-export TOP_HOP_PITCH = 80
+export TOP_HOP_PITCH = 60
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
@@ -86,8 +87,7 @@ export TRUNK_ROW = 12
 export TRUNK_DELAY_BUFFER = BUFx2_ASAP7_75t_R
 # delay buffers after each station's sibling, west to east, from the arrivals of run top-clock-2
 export TRUNK_STATION_DELAYS = 3 4 5 3 7 7 7 7
-# a third buffer on the west branch moves the top's registers later, toward the partitions' (107.5 ps apart in run top-signoff-1)
-export TRUNK_WEST_DELAY = 3
+export TRUNK_WEST_DELAY = 2
 export CTS_BUF_CELL = BUFx4_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl

@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-M6
 global_route -start_incremental
-repair_design -slew_margin 30 -cap_margin 30
+repair_design -slew_margin 30 -cap_margin 30 -max_wire_length $::env(TOP_MAX_WIRE_LENGTH)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 50 -verbose
 detailed_placement
 check_placement -verbose
