@@ -192,6 +192,8 @@ run that covers it. Bench runs are named by their ``+test`` argument.
        inputs of each channel feed the sequencer's grants in the cycle they
        arrive, so their setup and hold windows no longer overlap.
      - serious
-     - Grants from a credit kept in registers, with a third entry in each
-       port buffer. Not yet made: the RTL is not frozen.
+     - Grants from room flags kept in registers, with a third entry in each
+       port buffer that drives the port from its oldest entry, and a landing
+       register on host requests, so each handshake input reaches a few
+       registers through a few gates.
      - top sign-off ``slack`` (run top-signoff-1)

@@ -451,9 +451,14 @@ one partition chain, a lockup latch into its share of the band flops, a lockup
 latch on ``reg_clk``, and ends on the other half of its ``reg_clk`` share in
 the west block beside its ``scan_out`` pin, so no output pin is driven from
 across the strip. Chain 2c + k holds chain k of channel c. A lockup latch is a
-DLLx1 on the clock of the flop before it, transparent while that clock is
-low. Shares differ by one flop at most for each clock and area, so the chains
-differ by a few flops, far inside the 2% that is allowed.
+DLLx1, transparent while its clock is low. Between two runs of top flops it
+takes the clock of the run that it leads into. The latch into a partition
+takes the clock of the flop before it, and the latch out of a partition that
+of the band flops after it, which share the partition's clock. As in the
+partition, no run ends on a synchronizer's first stage, so no lockup latch or
+``scan_out`` pin hangs on one. Shares differ by one flop at most for each
+clock and area, so the chains differ by a few flops, far inside the 2% that
+is allowed.
 
 Floorplan checks
 ----------------

@@ -256,18 +256,18 @@ macros over the core) the core needs 12,800 to 14,200 um2, about
 140 x 93 um at 3:2. The partition as built synthesizes to 6,370 um2 at
 ``ROUND_STAGES = 1``, so the outline is 168.5 x 112.3 um, still 3:2 (the
 derivation is in :doc:`floorplan`). The 84 um data macro fits the height with
-rows above and below it. The routed partition (run final-5) measures
-9,692 um2 of cells, taps and macros, 51.6% of the core, so at 53% it would
-need 18,286 um2 against the 18,784 um2 that the outline gives. The outline is
-kept until the RTL is frozen.
+rows above and below it. The routed partition of run final-9 holds 8,090 um2 of standard cells and
+taps (54,308 cells) and the macros' 2,054 um2, 10,144 um2 in all, which is
+54.0% of the core. At the required 53% the core would need 19,140 um2, 1.9%
+more than the outline gives, for example 169.4 x 113.0 um at 3:2. The outline
+of 168.5 x 112.3 um is kept, because the top is floorplanned around it.
 
-The RTL is not frozen. At the top, the four handshake inputs of each channel
-(``host_req_valid``, ``host_rsp_ready``, ``sched_req_ready`` and
-``sched_rsp_valid``) feed the sequencer's grant logic in the cycle they
-arrive, and with the trunk's derated latency no timing window is left for
-them at the top's ports. The grants must instead use a credit from registered
-state, which needs a third entry in each port buffer. That change is the last
-one the layout runs call for.
+The RTL is frozen at commit b746714. The last changes made the partition's
+four handshake inputs (``host_req_valid``, ``host_rsp_ready``,
+``sched_req_ready`` and ``sched_rsp_valid``) reach only a few registers through
+a few gates: the sequencer grants from registered room flags of three-beat
+port buffers, the buffers drive their ports from the oldest entry, and host
+requests land in a register first (review finding P1, run record final-9).
 
 The top is one row: a west block of about 35 um, then the eight partitions
 with 8 um channels, which gives ``35 + 8 * 168.5 + 7 * 8 = 1,439`` um plus
