@@ -1,4 +1,4 @@
-# hold repair of the routed top against sign-off's parasitics and reference pins, then an incremental route
+# timing repair of the routed top against sign-off's parasitics and reference pins, then an incremental route
 
 define_corners slow fast
 foreach lib $::env(ECO_SLOW_LIBS) {
@@ -31,7 +31,10 @@ remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-M6
 global_route -start_incremental
 repair_design -slew_margin 30 -cap_margin 30 -max_wire_length $::env(TOP_MAX_WIRE_LENGTH)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 50 -verbose
+# setup first, then hold with setup kept 10 ps clear: hold buffers alone had left 68 data ends and 5 outputs
+# a few ps short at SS once extracted (run top-eco-7)
+repair_timing -setup -setup_margin 0.010 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.010 -max_buffer_percent 50 -verbose
 detailed_placement
 check_placement -verbose
 
