@@ -53,3 +53,11 @@ top-eco-4,7cf7d47,ime_top,eco,42202,4255.7,-6.8,,-75.9,,0,"on partition final-5;
 top-signoff-1,7cf7d47,ime_top,signoff,42202,4255.7,-6.8,,-75.9,,,"layout of top-eco-4; every check but drc, mutants, bench, coverage and crossings; FAIL slack (port feedthroughs), electrical (7 scan wires at most 0.337 ns), equiv and rtl (16 partition scan_in pins); lvs, gatesim 20 of 20, power, ir, routing, grid and structure pass; crossings in a separate run: 17 of 19, every crossing listed"
 ci-1,c74da36,ime_top,ci,,,,,,,,"fresh clone, empty HOME, under load from two sign-off runs: 8 of 9 steps passed in 2,380 s; the mutants step caught 26 of 30 and 14 of 20 (both bars met) but failed on its now stale pending row; coverage 99.94% of lines, 99.08% of branches"
 signoff-5,7cf7d47,ime_channel,signoff,50540,7580.7,,,,,0,"layout of final-5; FAIL: electrical (chan_id[1] unbuffered), record (synth cells 45,067 against 43,896 recorded), mutants only on a stale pending row (27 of 30 and 15 of 20 caught, both bars met); ir open at 0.558%; slack 90 of 90, drc, lvs, equiv, rtl, gatesim 20 of 20, crossings, bench, coverage and power (49.9 mW) pass"
+final-6,16d6096,ime_channel,6_final,,,13.9,0,,,0,"three-entry port buffers with registered room flags (RTL f1369b9), port buffers kept through repair, tag macro straps 0.216 um; 45,984 synthesized cells; views' setup and hold at SS 140/147 ps host_req_valid, 129/128 host_rsp_ready, 162/166 sched_req_ready, 89/132 sched_rsp_valid"
+final-7,be9eaa4,ime_channel,6_final,,,7.3,0,,,0,"flow pads the handshake inputs' short branches by 80 ps: windows at SS 206, 179, 212 and 192 ps, but setup times rose to 148, 142, 227 and 201 ps"
+top-eco-5,be9eaa4,ime_top,eco,,,-54.5,,-25.6,,,"on partition final-7, third west-branch delay buffer; sign-off slack before repair: setup -54.5 ps at host_req_valid and -53.0 ps at host_rsp_ready (32 ends), hold -25.6 ps at FF; the padding had moved the window, not narrowed it"
+final-8,39ce41c,ime_channel,6_final,,,14.6,0,,,0,"landing register on host requests, buffers drive the port from the oldest entry, padding removed; 47,235 synthesized cells; setup at SS 34 ps host_req_valid, 114 host_rsp_ready (a seven-gate count behind ready), 60 sched_req_ready, 137 sched_rsp_valid; host_req_ready 83 ps later at SS"
+final-9,b746714,ime_channel,6_final,54308,8090.1,12.1,0,,,0,"RTL freeze; next counts formed before ready selects one, handshake inputs budgeted 200 ps tighter, host_req_ready registered; 46,244 synthesized cells; setup at SS -58 to -22 ps and windows 100 to 123 ps on the handshake inputs; 54.0% utilization; skew 23.0/16.1 ps (SS/FF); SLVT 9.1%; scan 2 x 4,624 flops and reset checks pass"
+top-eco-6,c071394,ime_top,eco,,,8.5,,7.6,,0,"on partition final-9; sign-off slack before repair +8.5 ps setup, +7.6 ps hold; 982 hold buffers in the repair, 2,318 nets rerouted, no router violation; partial sign-off: slack 96 of 96 real items, equiv and rtl pass, crossings 19 of 19 after the entries named u_mbist.*, 9 slew pins at most 0.50 ns; skew 83.8/49.9 ps at the top, 103.2/49.9 ps across the hierarchy; scan 16 chains of 4,758 to 4,761 flops, reset and MBIST (12,040 cycles) pass"
+top-eco-7,d1c4167,ime_top,eco,,,33.5,,-0.2,,0,"two west-branch delay buffers again, repair wires split at 100 um, scan hops every 60 um; slack before repair +33.5 ps setup, -0.2 ps hold at FF; 679 hold buffers, 1,629 nets rerouted; partial sign-off: slew passes, but setup -2.1 ps at SS on 68 data ends and -8.8 ps on 5 sched_req_data outputs after the hold repair; flat timing -93.1 ps on an output"
+top-eco-8,ab01c59,ime_top,eco,,,,,,,0,"setup repair ahead of hold repair in the ECO, hold kept 10 ps clear of setup; 754 hold buffers, 144 repair buffers, 1,790 nets rerouted, no router violation; partial sign-off: slack 96 of 96, electrical passes; flat timing passes in every mode (setup +1.4 ps at SS, hold +11.2 ps at FF); skew 94.4/51.5 ps at the top, 94.4/66.8 ps across the hierarchy; SLVT 18.3%; scan, reset and MBIST (12,040 cycles) pass"
