@@ -437,6 +437,53 @@ package ime_tb_runs_pkg;
       drain("partial writes");
 
       run_plaintext_rate(1'b0);
+      all_channel_rate();
+    endtask
+
+    // plaintext reads on check-line hits in every channel at once, each within twice the four-cycle rate
+    static task all_channel_rate();
+      int base [CHANNELS];
+      longint unsigned start [CHANNELS];
+      bit started [CHANNELS];
+      longint unsigned begun;
+      real rate;
+      real worst;
+      for (int c = 0; c < CHANNELS; c++) begin
+        for (int i = 0; i < 64; i++) begin
+          host_write(c, PLAIN_LINES + 28'h800 + 28'(i), random_line());
+        end
+      end
+      drain("all-channel set-up");
+      for (int c = 0; c < CHANNELS; c++) begin
+        base[c] = reads_done[c];
+        started[c] = 1'b0;
+        read_back(c, PLAIN_LINES + 28'h800, 64);
+        read_back(c, PLAIN_LINES + 28'h800, 32);
+      end
+      begun = cycle;
+      while (cycle - begun < 4000) begin
+        @(clock_tick);
+        for (int c = 0; c < CHANNELS; c++) begin
+          if (!started[c] && reads_done[c] >= base[c] + 32) begin
+            started[c] = 1'b1;
+            start[c] = last_response_cycle[c];
+          end
+        end
+        if (host_idle()) begin
+          break;
+        end
+      end
+      drain("all-channel reads");
+      worst = 0.0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        rate = real'(last_response_cycle[c] - start[c]) / 64.0;
+        if (!started[c] || reads_done[c] != base[c] + 96 || rate > 8.0) begin
+          fail($sformatf("channel %0d: plaintext reads with all channels busy at %0.2f cycles a line", c, rate));
+        end
+        worst = rate > worst ? rate : worst;
+      end
+      $display("plaintext reads with all channels busy: worst channel %0.2f cycles a line", worst);
+      void'(compare_dram(1'b0, "all-channel reads"));
     endtask
 
     static task run_plaintext_rate(input bit long_latency);
@@ -620,6 +667,21 @@ package ime_tb_runs_pkg;
       host_stall_percent = 0;
       sched_stall_percent = 0;
       drain("long host stall");
+
+      // scheduler requests held while four writes and twelve reads fill the in-flight table and more reads wait
+      for (int c = 0; c < CHANNELS; c++) begin
+        sched_ready_pattern[c] = "0";
+        for (int i = 0; i < 4; i++) begin
+          host_write(c, (c % 2 == 0 ? ENCRYPTED_LINES : PLAIN_LINES) + 28'h500 + 28'(8 * i), random_line(),
+                     i == 3 ? random_partial_mask() : '1);
+        end
+        read_back(c, (c % 2 == 0 ? ENCRYPTED_LINES : PLAIN_LINES) + 28'd8, 16);
+      end
+      clocks(600);
+      for (int c = 0; c < CHANNELS; c++) begin
+        sched_ready_pattern[c] = "";
+      end
+      drain("in-flight table full");
 
       // one line, two channels: ciphertext differs and follows each channel's tweak
       same = random_line();
@@ -986,6 +1048,24 @@ package ime_tb_runs_pkg;
       resolve_ambiguous();
       host_read(6, ENCRYPTED_LINES + 28'h300);
       drain("partial write read");
+
+      // a commit with every channel idle, then encrypted traffic with no other register write in between
+      new_data_key = random_key();
+      new_tweak_key = random_key();
+      stage_keys(new_data_key, new_tweak_key);
+      csr_write(KEY_COMMIT, 32'd1);
+      wait_commit(4000, waited);
+      data_key = new_data_key;
+      tweak_key = new_tweak_key;
+      next_data_key = new_data_key;
+      next_tweak_key = new_tweak_key;
+      for (int c = 0; c < CHANNELS; c++) begin
+        host_write(c, ENCRYPTED_LINES + 28'h380, random_line());
+        host_write(c, ENCRYPTED_LINES + 28'h381, random_line(), random_partial_mask());
+        host_read(c, ENCRYPTED_LINES + 28'h380);
+        host_read(c, ENCRYPTED_LINES + 28'h381);
+      end
+      drain("idle commit");
       void'(compare_dram(1'b0, "keys"));
     endtask
 
@@ -1315,6 +1395,37 @@ package ime_tb_runs_pkg;
       void'(compare_dram(1'b0, "resets"));
     endtask
 
+    // each region alone over the test lines, encrypted, plaintext and disabled. In the plaintext phase another
+    // region's base is written again unchanged with its encrypt bit set, which must not reach region r.
+    static task region_alone();
+      region_t kept [4];
+      logic [27:0] first;
+      logic [27:0] line;
+      int other;
+      kept = region;
+      first = 28'h040_0000;
+      for (int r = 0; r < 4; r++) begin
+        other = r == 2 ? 3 : 2;
+        for (int phase = 0; phase < 3; phase++) begin
+          set_region(r, phase != 2, phase != 1, first, first + 28'h100);
+          if (phase == 1) begin
+            csr_write(REGION_BASE0 + 12'(8 * other), {region[other].enable, region[other].encrypt, 2'b00,
+                                                      region[other].base});
+          end
+          line = first + 28'(16 * (3 * r + phase));
+          for (int c = 0; c < CHANNELS; c++) begin
+            host_write(c, line, random_line());
+            host_write(c, line + 28'd1, random_line(), random_partial_mask());
+            host_read(c, line);
+            host_read(c, line + 28'd1);
+          end
+          drain($sformatf("region %0d alone, phase %0d", r, phase));
+        end
+        set_region(r, kept[r].enable, kept[r].encrypt, kept[r].base, kept[r].limit);
+      end
+      void'(compare_dram(1'b0, "regions alone"));
+    endtask
+
     static task run_registers();
       logic [11:0] unmapped [$];
       logic [27:0] line;
@@ -1341,6 +1452,14 @@ package ime_tb_runs_pkg;
         end
       end
       csr_expect(ERR_CLEAR, 32'h0);
+
+      // ERR_LAST again, back to back and one register cycle later
+      for (int c = 0; c < CHANNELS; c++) begin
+        csr_expect(ERR_CORRECTED0 + 12'(16 * c + 12), 32'h0);
+        csr_expect(ERR_CORRECTED0 + 12'(16 * c + 12), 32'h0);
+        @(register_tick);
+        csr_expect(ERR_CORRECTED0 + 12'(16 * c + 12), 32'h0);
+      end
 
       // unmapped addresses
       foreach (unmapped[i]) begin
@@ -1420,6 +1539,7 @@ package ime_tb_runs_pkg;
         read_back(c, PLAIN_LINES, 16);
       end
       drain("reads after flush and reset");
+      region_alone();
 
       // scan entry clears the keys: encrypted lines now decipher under zero keys
       for (int i = 0; i < 4; i++) begin
