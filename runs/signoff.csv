@@ -10,17 +10,17 @@ ime_channel,bench_plaintext_line_cycles_l96,6.75
 ime_channel,bench_plaintext_read_latency_cycles,4
 ime_channel,bench_round_stages,1
 ime_channel,bench_stream_line_cycles,11.12
-ime_channel,cell_area_um2,7464.84
+ime_channel,cell_area_um2,8033.06
 ime_channel,core_area_um2,18784.4
 ime_channel,die_area_um2,18923.7
 ime_channel,encrypted_line_ring_cycles,49.8
 ime_channel,excepted_endpoints,0
 ime_channel,exceptions,7
-ime_channel,hold_slack_ns,0.009182
+ime_channel,hold_slack_ns,0.011246
 ime_channel,partial_write_ring_cycles,89.06
 ime_channel,period_ns,1
-ime_channel,power_mw,49.6096
-ime_channel,setup_slack_ns,0.024336
-ime_channel,synth_cells,43896
-ime_channel,timed_endpoints,82431
-ime_channel,wire_length_um,363592
+ime_channel,power_mw,50.8353
+ime_channel,setup_slack_ns,0.014685
+ime_channel,synth_cells,46240
+ime_channel,timed_endpoints,88560
+ime_channel,wire_length_um,384141
