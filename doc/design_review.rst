@@ -196,4 +196,5 @@ run that covers it. Bench runs are named by their ``+test`` argument.
        port buffer that drives the port from its oldest entry, and a landing
        register on host requests, so each handshake input reaches a few
        registers through a few gates.
-     - top sign-off ``slack`` (run top-signoff-1)
+     - top sign-off ``slack`` on the layout of top-eco-8 (missed in
+       top-signoff-1), run record final-9
