@@ -179,8 +179,8 @@ Partition power grid
      - 5.4, VDD and VSS 0.192 apart
      - straps between the macros
    * - M5, macro grid
-     - 0.12
-     - 1.08, VDD and VSS 0.192 apart
+     - 0.216
+     - 1.08, VDD and VSS 0.288 apart
      - straps over each macro, joined to its M4 supply rails
    * - M6
      - 0.288
@@ -188,13 +188,15 @@ Partition power grid
      - straps to the die edge, which are the partition's supply pins
 
 The tag macro is 6 um tall, so it meets only one M6 strap of each supply,
-and its whole current rises through that strap's vias: 0.558% of drop against
-the 0.5% limit (runs signoff-3 and signoff-5). Extending the macro grid's
-straps through a halo of 1.62 um to the next M6 strap below was tried, but
-the grid builder keeps an instance grid's straps within the macro, so the
-drop did not change. The halo now only keeps rows 1.62 um away above and below
-each macro. Placing the tag macro so that two M6 straps of each supply cross
-it, or adding M6 straps to the macro grid, has not been tried.
+and its current reaches that strap sideways through the macro grid's M5
+straps. With straps of 0.12 um it dropped 0.558% against the 0.5% limit (runs
+signoff-3 and signoff-5). Two M6 straps of each supply cannot both cross it at
+a 5.4 um pitch, since a pair of straps and the pitch span 6.07 um. Rebuilt on
+the layout of final-5 and solved with sign-off's instance powers, the drop
+was 0.40% with twice the straps at 0.12 um, 0.39% with M6 at half the pitch
+and 0.34% with straps of 0.216 um over the macros alone, which was taken. The routed
+partition of final-9 drops 0.393% on VDD and 0.348% on VSS (run signoff-6).
+The halo keeps rows 1.62 um away above and below each macro.
 
 Signals route on M2 to M6. Nothing of the partition lies above M6, so the
 top's M7 straps can cross it anywhere.
