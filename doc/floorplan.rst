@@ -192,7 +192,7 @@ and its current reaches that strap sideways through the macro grid's M5
 straps. With straps of 0.12 um it dropped 0.558% against the 0.5% limit (runs
 signoff-3 and signoff-5). Two M6 straps of each supply cannot both cross it at
 a 5.4 um pitch, since a pair of straps and the pitch span 6.07 um. Rebuilt on
-the layout of final-5 and solved with sign-off's instance powers, the drop
+the layout of final-5 and solved with sign-off's instance powers (run ir-trial-1), the drop
 was 0.40% with twice the straps at 0.12 um, 0.39% with M6 at half the pitch
 and 0.34% with straps of 0.216 um over the macros alone, which was taken. The routed
 partition of final-9 drops 0.393% on VDD and 0.348% on VSS (run signoff-6).
