@@ -94,6 +94,8 @@
       "+test=resets",
       "+test=registers",
       "+test=mbist",
+      "+test=mbist +mbist_fault=gen_channel[5].u_channel.u_ccache.u_data +mbist_fault_bit=77 +mbist_fault_value=1 +mbist_fail_bit=22",
+      "+test=mbist +mbist_fault=gen_channel[2].u_channel.u_ccache.u_tags +mbist_fault_bit=27 +mbist_fault_value=0 +mbist_fail_bit=11",
       "+test=stream"
     ],
     "timescale": "1ns/1ps"

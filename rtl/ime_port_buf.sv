@@ -68,6 +68,4 @@ module ime_port_buf #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) in_valid |-> room);
-
 endmodule

@@ -1069,12 +1069,58 @@ package ime_tb_runs_pkg;
       void'(compare_dram(1'b0, "keys"));
     endtask
 
+    // +mbist_fault makes one macro model hold a read data bit, and the map must then hold exactly bit
+    // +mbist_fail_bit. No traffic is sent, because the faulty macro also serves the links.
+    static task run_mbist_fault();
+      logic [33:0] result;
+      logic [33:0] expected;
+      logic [31:0] status;
+      longint unsigned start;
+      int fail_bit;
+      if (!$value$plusargs("mbist_fail_bit=%d", fail_bit) || fail_bit < 2 || fail_bit > 33) begin
+        fail("+mbist_fault needs +mbist_fail_bit between 2 and 33");
+        return;
+      end
+      expected = (34'd1 << fail_bit) | 34'd1;
+      tap_logic_reset();
+      tap_mbist_control(2'b01);
+      start = tap_update_cycle;
+      do begin
+        csr_read(STATUS, status);
+      end while (!status[2] && cycle - start < 4000);
+      if (!status[2]) begin
+        fail("STATUS bit 2 never showed MBIST running");
+      end
+      do begin
+        csr_read(STATUS, status);
+      end while (status[2] && cycle - start < 40000);
+      if (status[2]) begin
+        fail("MBIST still running after 40000 cycles");
+      end
+      tap_mbist_status(result);
+      if (result !== expected) begin
+        fail($sformatf("MBIST_STATUS %h with a faulty macro, expected %h", result, expected));
+      end
+
+      // the clear empties the map as well
+      tap_mbist_control(2'b10);
+      tap_mbist_status(result);
+      if (result !== '0) begin
+        fail($sformatf("MBIST_STATUS %h after clear", result));
+      end
+    endtask
+
     static task run_mbist();
       logic [63:0] out;
       logic [33:0] result;
       logic [31:0] status;
       longint unsigned start;
       longint unsigned done;
+      string fault;
+      if ($value$plusargs("mbist_fault=%s", fault)) begin
+        run_mbist_fault();
+        return;
+      end
       configure(random_key(), random_key());
       for (int c = 0; c < CHANNELS; c++) begin
         for (int i = 0; i < 32; i++) begin
