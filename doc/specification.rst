@@ -262,7 +262,10 @@ taps (54,308 cells) and the macros' 2,054 um2, 10,144 um2 in all, which is
 more than the outline gives, for example 169.4 x 113.0 um at 3:2. The outline
 of 168.5 x 112.3 um is kept, because the top is floorplanned around it.
 
-The RTL is frozen at commit b746714. The last changes made the partition's
+The RTL is frozen at commit 3c89f43. Its logic is that of commit b746714,
+from which both levels were laid out, and the one later change removed an
+assertion that fired before reset in gate-level runs from a random start. The
+last logic changes made the partition's
 four handshake inputs (``host_req_valid``, ``host_rsp_ready``,
 ``sched_req_ready`` and ``sched_rsp_valid``) reach only a few registers through
 a few gates: the sequencer grants from registered room flags of three-beat
