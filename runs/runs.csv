@@ -63,3 +63,5 @@ top-eco-7,d1c4167,ime_top,eco,,,33.5,,-0.2,,0,"two west-branch delay buffers aga
 top-eco-8,ab01c59,ime_top,eco,,,,,,,0,"setup repair ahead of hold repair in the ECO, hold kept 10 ps clear of setup; 754 hold buffers, 144 repair buffers, 1,790 nets rerouted, no router violation; partial sign-off: slack 96 of 96, electrical passes; flat timing passes in every mode (setup +1.4 ps at SS, hold +11.2 ps at FF); skew 94.4/51.5 ps at the top, 94.4/66.8 ps across the hierarchy; SLVT 18.3%; scan, reset and MBIST (12,040 cycles) pass"
 signoff-6,c071394,ime_channel,signoff,46240,8033.1,14.7,,11.2,,0,"layout of final-9, whole run with --record; every check passes (slack 90 of 90, drc, lvs, equiv, rtl, gatesim 20 of 20, crossings, bench, coverage 99.71% lines and 98.85% branches, mutants 28 of 30 and 15 of 20, power 50.84 mW, ir 0.393%/0.348%); FAIL only on three pending rows that the run showed stale (ir twice, electrical) and the stale record row, removed after"
 ir-trial-1,4f3101b,ime_channel,ir-trial,,,,,,,,"partition grid rebuilt on the routed layout of final-5 (pdngen -ripup) in four variants and solved with sign-off's instance powers and via resistances, its M6 pins as sources, outside the flow: drop at the tag macro 0.56% as built, 0.40% with macro M5 straps at 0.54 um pitch, 0.34% at 0.216 um width, 0.39% with M6 at 2.7 um pitch; macro M6 straps alone left the macro grid unconnected"
+top-signoff-2,230feb3,ime_top,signoff,40400,,,,,,,"layout of top-eco-8, first whole run, with --record; 25 checks pass (slack 96 of 96, electrical, equiv, rtl, lvs, crossings 19 of 19, clocks, bench, coverage, power 412.7 mW, ir 1.77%/1.74%); FAIL gatesim (the port buffer's assertion at time 0 from random starts) and drc (7,334 M4.W.3 markers over the partitions' empty macros); OPEN mutants 24 of 30 and levels"
+top-signoff-2-gatesim,3c89f43,ime_top,signoff-gatesim,,,,,,,,"same layout, --only gatesim after the assertion's removal and with the two stuck-bit MBIST runs: 24 of 24 pass"

@@ -24,3 +24,27 @@ ime_channel,setup_slack_ns,0.014685
 ime_channel,synth_cells,46240
 ime_channel,timed_endpoints,88560
 ime_channel,wire_length_um,384141
+ime_top,bench_copy_line_cycles,21.88
+ime_top,bench_encrypted_line_cycles,49.8
+ime_top,bench_encrypted_write_line_cycles,48.5
+ime_top,bench_key_commit_cycles,680
+ime_top,bench_mbist_cycles,12339
+ime_top,bench_partial_write_cycles,89.06
+ime_top,bench_plaintext_line_cycles,4
+ime_top,bench_plaintext_line_cycles_l96,6.75
+ime_top,bench_plaintext_read_latency_cycles,4
+ime_top,bench_round_stages,1
+ime_top,bench_stream_line_cycles,11.12
+ime_top,cell_area_um2,4103.29
+ime_top,core_area_um2,180712
+ime_top,die_area_um2,181549
+ime_top,excepted_endpoints,15734
+ime_top,exceptions,23
+ime_top,hold_slack_ns,0.007823
+ime_top,max_delays_ns,45
+ime_top,period_ns,1
+ime_top,power_mw,412.666
+ime_top,setup_slack_ns,0.007369
+ime_top,synth_cells,8402
+ime_top,timed_endpoints,42908
+ime_top,wire_length_um,331365
