@@ -65,3 +65,4 @@ signoff-6,c071394,ime_channel,signoff,46240,8033.1,14.7,,11.2,,0,"layout of fina
 ir-trial-1,4f3101b,ime_channel,ir-trial,,,,,,,,"partition grid rebuilt on the routed layout of final-5 (pdngen -ripup) in four variants and solved with sign-off's instance powers and via resistances, its M6 pins as sources, outside the flow: drop at the tag macro 0.56% as built, 0.40% with macro M5 straps at 0.54 um pitch, 0.34% at 0.216 um width, 0.39% with M6 at 2.7 um pitch; macro M6 straps alone left the macro grid unconnected"
 top-signoff-2,230feb3,ime_top,signoff,40400,,,,,,,"layout of top-eco-8, first whole run, with --record; 25 checks pass (slack 96 of 96, electrical, equiv, rtl, lvs, crossings 19 of 19, clocks, bench, coverage, power 412.7 mW, ir 1.77%/1.74%); FAIL gatesim (the port buffer's assertion at time 0 from random starts) and drc (7,334 M4.W.3 markers over the partitions' empty macros); OPEN mutants 24 of 30 and levels"
 top-signoff-2-gatesim,3c89f43,ime_top,signoff-gatesim,,,,,,,,"same layout, --only gatesim after the assertion's removal and with the two stuck-bit MBIST runs: 24 of 24 pass"
+ci-2,5d27cbf,ime_top,ci,,,,,,,,"fresh clone, empty HOME, quiet machine: 9 of 9 steps passed in 27 minutes; the top's mutants step ends OPEN on its pending row (24 of 30 on the all-modules draw, the control draw passes)"
