@@ -32,20 +32,16 @@ lef = "build/ime_channel/abstract/ime_channel.lef"
 gds = "build/ime_channel/flow/results/asap7/ime_channel/base/6_final.gds"
 lib = { slow = "build/ime_channel/abstract/ime_channel_slow.lib", typical = "build/ime_channel/abstract/ime_channel_typ.lib", fast = "build/ime_channel/abstract/ime_channel_fast.lib" }
 
-# the partition's macros, with the views that the partition was built with, so that their pins count as layout
 [[macro]]
 name = "fakeram_256x128"
-lef = "build/ime_channel/views/fakeram_256x128.lef"
 model = ["models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-lef = "build/ime_channel/views/fakeregfile_128x64.lef"
 model = ["models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "fakeram7_64x28"
-lef = "build/ime_channel/views/fakeram7_64x28.lef"
 model = ["models/fakeram7_64x28.sv"]
 
 [[allow]]
