@@ -199,7 +199,6 @@ LIB_CORNER_fast := FF
 .PHONY: abstract-ime_channel
 abstract-ime_channel: $(foreach corner,slow typ fast,$(CHANNEL_ABSTRACT)/ime_channel_$(corner).lib)
 	cp $(CHANNEL_RESULTS)/6_final.v $(CHANNEL_ABSTRACT)/ime_channel.v
-	cp $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef build/ime_channel/views/
 
 # the slow session also writes the abstract, the netlist's constraints and its parasitics
 $(CHANNEL_ABSTRACT)/ime_channel_%.lib: $(CHANNEL_RESULTS)/6_final.odb tools/channel_views.tcl constraints/ime_channel/flow.sdc constraints/ime_channel/common.sdc
