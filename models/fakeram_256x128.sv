@@ -9,35 +9,35 @@ module fakeram_256x128 (
 
   logic [127:0] memory [256];
 
-  // a stuck data bit for memory test runs, armed only by +mbist_fault naming part of this instance
+  // faults for memory test runs, armed by plusargs (ime_fault_pkg)
   logic [127:0] stuck_mask;
   logic [127:0] stuck_value;
-
-  string fault_name;
-  string fault_part;
-  int fault_bit;
-  int fault_value;
+  logic [127:0] couple_mask;
+  logic [127:0] word;
 
   initial begin
     stuck_mask = '0;
     stuck_value = '0;
-    fault_name = $sformatf("%m");
-    if ($value$plusargs("mbist_fault=%s", fault_part)) begin
-      for (int i = 0; i + fault_part.len() <= fault_name.len(); i++) begin
-        if (fault_name.substr(i, i + fault_part.len() - 1) == fault_part) begin
-          if (!$value$plusargs("mbist_fault_bit=%d", fault_bit)) begin
-            fault_bit = 0;
-          end
-          if (!$value$plusargs("mbist_fault_value=%d", fault_value)) begin
-            fault_value = 0;
-          end
-          stuck_mask[fault_bit] = 1'b1;
-          stuck_value[fault_bit] = fault_value[0];
-          $display("%s: read data bit %0d stuck at %0d", fault_name, fault_bit, fault_value[0]);
-          break;
-        end
-      end
+    couple_mask = '0;
+    if (ime_fault_pkg::named("mbist_fault", $sformatf("%m"))) begin
+      stuck_mask[ime_fault_pkg::number("mbist_fault_bit")] = 1'b1;
+      stuck_value[ime_fault_pkg::number("mbist_fault_bit")] = ime_fault_pkg::number("mbist_fault_value") != 0;
+      $display("%m: read data bit %0d stuck at %0d", ime_fault_pkg::number("mbist_fault_bit"),
+               ime_fault_pkg::number("mbist_fault_value") != 0);
     end
+    if (ime_fault_pkg::named("mbist_couple", $sformatf("%m"))) begin
+      couple_mask[ime_fault_pkg::number("mbist_couple_bit")] = 1'b1;
+      $display("%m: a read of address 1 returns bit %0d of address 0", ime_fault_pkg::number("mbist_couple_bit"));
+    end
+  end
+
+  // the word that a read returns, with the armed faults
+  always_comb begin
+    word = memory[addr_in];
+    if (addr_in == 1) begin
+      word = (word & ~couple_mask) | (memory[0] & couple_mask);
+    end
+    word = (word & ~stuck_mask) | stuck_value;
   end
 
   always_ff @(posedge clk) begin
@@ -45,7 +45,7 @@ module fakeram_256x128 (
       memory[addr_in] <= wd_in;
     end
     if (ce_in && !we_in) begin
-      rd_out <= (memory[addr_in] & ~stuck_mask) | stuck_value;
+      rd_out <= word;
     end
   end
 

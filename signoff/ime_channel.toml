@@ -60,17 +60,17 @@ sdc = ["constraints/ime_channel/mbist.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["models/fakeram_256x128.sv"]
+model = ["models/ime_fault_pkg.sv", "models/fakeram_256x128.sv"]
 
 # the flow's run-time copy of the view, with the supply rails set back from the pin edge
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "build/ime_channel/views/fakeregfile_128x64.lef"
-model = ["models/fakeregfile_128x64.sv"]
+model = ["models/ime_fault_pkg.sv", "models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "fakeram7_64x28"
-model = ["models/fakeram7_64x28.sv"]
+model = ["models/ime_fault_pkg.sv", "models/fakeram7_64x28.sv"]
 
 [[allow]]
 what = "unread_input"

@@ -36,17 +36,17 @@ lib = { slow = "build/ime_channel/abstract/ime_channel_slow.lib", typical = "bui
 [[macro]]
 name = "fakeram_256x128"
 lef = "build/ime_channel/views/fakeram_256x128.lef"
-model = ["models/fakeram_256x128.sv"]
+model = ["models/ime_fault_pkg.sv", "models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "build/ime_channel/views/fakeregfile_128x64.lef"
-model = ["models/fakeregfile_128x64.sv"]
+model = ["models/ime_fault_pkg.sv", "models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "fakeram7_64x28"
 lef = "build/ime_channel/views/fakeram7_64x28.lef"
-model = ["models/fakeram7_64x28.sv"]
+model = ["models/ime_fault_pkg.sv", "models/fakeram7_64x28.sv"]
 
 [[allow]]
 what = "latch"

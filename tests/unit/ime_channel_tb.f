@@ -1,4 +1,5 @@
 rtl/ime_pkg.sv
+models/ime_fault_pkg.sv
 models/fakeram_256x128.sv
 models/fakeram7_64x28.sv
 models/fakeregfile_128x64.sv
