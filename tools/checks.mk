@@ -21,7 +21,7 @@ ROUTED_ime_top = $(wildcard $(call final_results,ime_top)/6_final.odb)
 # cell models for gate-level runs, one copy for each threshold, outside the repository
 # the routed layouts also hold filler, tap and decap cells of all three thresholds
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-MACRO_MODELS := models/fakeram_256x128.sv models/fakeregfile_128x64.sv models/fakeram7_64x28.sv
+MACRO_MODELS := models/ime_fault_pkg.sv models/fakeram_256x128.sv models/fakeregfile_128x64.sv models/fakeram7_64x28.sv
 
 $(CHECK_DIR)/cells.f: tools/checks.mk
 	mkdir -p $(CHECK_DIR)/cells
