@@ -95,7 +95,7 @@
       "+test=registers",
       "+test=mbist",
       "+test=mbist +mbist_fault=gen_channel[5].u_channel.u_ccache.u_data +mbist_fault_bit=77 +mbist_fault_value=1 +mbist_fail_bit=22",
-      "+test=mbist +mbist_fault=gen_channel[2].u_channel.u_ccache.u_tags +mbist_fault_bit=27 +mbist_fault_value=0 +mbist_fail_bit=11",
+      "+test=mbist +mbist_fault=gen_channel[2].u_channel.u_ccache.u_tags +mbist_fault_bit=27 +mbist_fault_value=0 +mbist_couple=gen_channel[1].u_channel.u_ccache.u_data +mbist_couple_bit=10 +mbist_fail_bit=11 +mbist_fail_also=6",
       "+test=stream"
     ],
     "timescale": "1ns/1ps"

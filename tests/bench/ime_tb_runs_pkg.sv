@@ -1069,20 +1069,10 @@ package ime_tb_runs_pkg;
       void'(compare_dram(1'b0, "keys"));
     endtask
 
-    // +mbist_fault makes one macro model hold a read data bit, and the map must then hold exactly bit
-    // +mbist_fail_bit. No traffic is sent, because the faulty macro also serves the links.
-    static task run_mbist_fault();
-      logic [33:0] result;
-      logic [33:0] expected;
+    // start a run through the TAP, wait for STATUS bit 2 to rise and fall, then read the result
+    static task mbist_run_once(output logic [33:0] result, output longint unsigned cycles);
       logic [31:0] status;
       longint unsigned start;
-      int fail_bit;
-      if (!$value$plusargs("mbist_fail_bit=%d", fail_bit) || fail_bit < 2 || fail_bit > 33) begin
-        fail("+mbist_fault needs +mbist_fail_bit between 2 and 33");
-        return;
-      end
-      expected = (34'd1 << fail_bit) | 34'd1;
-      tap_logic_reset();
       tap_mbist_control(2'b01);
       start = tap_update_cycle;
       do begin
@@ -1094,10 +1084,42 @@ package ime_tb_runs_pkg;
       do begin
         csr_read(STATUS, status);
       end while (status[2] && cycle - start < 40000);
+      cycles = cycle - start;
       if (status[2]) begin
         fail("MBIST still running after 40000 cycles");
       end
       tap_mbist_status(result);
+    endtask
+
+    // +mbist_fault and +mbist_couple put a fault in a macro model each, and the map must then hold exactly
+    // bit +mbist_fail_bit, plus bit +mbist_fail_also when the two faults sit in different macros. No
+    // traffic is sent, because a faulty macro also serves the links.
+    static task run_mbist_fault();
+      logic [33:0] result;
+      logic [33:0] expected;
+      longint unsigned cycles;
+      int fail_bit;
+      int also_bit;
+      if (!$value$plusargs("mbist_fail_bit=%d", fail_bit) || fail_bit < 2 || fail_bit > 33) begin
+        fail("a macro fault needs +mbist_fail_bit between 2 and 33");
+        return;
+      end
+      expected = (34'd1 << fail_bit) | 34'd1;
+
+      if ($test$plusargs("mbist_fail_also=")) begin
+        if (!$value$plusargs("mbist_fail_also=%d", also_bit) || also_bit < 2 || also_bit > 33) begin
+          fail("+mbist_fail_also must be between 2 and 33");
+          return;
+        end
+        if (also_bit == fail_bit) begin
+          fail("+mbist_fail_also must differ from +mbist_fail_bit");
+          return;
+        end
+        expected |= 34'd1 << also_bit;
+      end
+
+      tap_logic_reset();
+      mbist_run_once(result, cycles);
       if (result !== expected) begin
         fail($sformatf("MBIST_STATUS %h with a faulty macro, expected %h", result, expected));
       end
@@ -1115,12 +1137,19 @@ package ime_tb_runs_pkg;
       logic [33:0] result;
       logic [31:0] status;
       longint unsigned start;
-      longint unsigned done;
+      longint unsigned cycles;
       string fault;
-      if ($value$plusargs("mbist_fault=%s", fault)) begin
+      if ($value$plusargs("mbist_fault=%s", fault) || $value$plusargs("mbist_couple=%s", fault)) begin
         run_mbist_fault();
         return;
       end
+
+      // an expected fail bit with no fault armed would otherwise pass as a plain run
+      if ($test$plusargs("mbist_fail_bit=") || $test$plusargs("mbist_fail_also=")) begin
+        fail("an expected fail bit given without +mbist_fault or +mbist_couple");
+        return;
+      end
+
       configure(random_key(), random_key());
       for (int c = 0; c < CHANNELS; c++) begin
         for (int i = 0; i < 32; i++) begin
@@ -1145,26 +1174,11 @@ package ime_tb_runs_pkg;
         end
       end
       clocks(200);
-      tap_mbist_control(2'b01);
-      start = tap_update_cycle;
-      do begin
-        csr_read(STATUS, status);
-      end while (!status[2] && cycle - start < 4000);
-      if (!status[2]) begin
-        fail("STATUS bit 2 never showed MBIST running");
+      mbist_run_once(result, cycles);
+      print_figure("mbist_cycles", real'(cycles));
+      if (cycles > 19999) begin
+        $display("note: MBIST took %0d cycles, over 19999", cycles);
       end
-      do begin
-        csr_read(STATUS, status);
-      end while (status[2] && cycle - start < 40000);
-      done = cycle;
-      if (status[2]) begin
-        fail("MBIST still running after 40000 cycles");
-      end
-      print_figure("mbist_cycles", real'(done - start));
-      if (done - start > 19999) begin
-        $display("note: MBIST took %0d cycles, over 19999", done - start);
-      end
-      tap_mbist_status(result);
       if (result !== {32'd0, 2'b11}) begin
         fail($sformatf("MBIST_STATUS %h after the run, expected done and pass", result));
       end
