@@ -66,3 +66,4 @@ ir-trial-1,4f3101b,ime_channel,ir-trial,,,,,,,,"partition grid rebuilt on the ro
 top-signoff-2,230feb3,ime_top,signoff,40400,,,,,,,"layout of top-eco-8, first whole run, with --record; 25 checks pass (slack 96 of 96, electrical, equiv, rtl, lvs, crossings 19 of 19, clocks, bench, coverage, power 412.7 mW, ir 1.77%/1.74%); FAIL gatesim (the port buffer's assertion at time 0 from random starts) and drc (7,334 M4.W.3 markers over the partitions' empty macros); OPEN mutants 24 of 30 and levels"
 top-signoff-2-gatesim,3c89f43,ime_top,signoff-gatesim,,,,,,,,"same layout, --only gatesim after the assertion's removal and with the two stuck-bit MBIST runs: 24 of 24 pass"
 ci-2,5d27cbf,ime_top,ci,,,,,,,,"fresh clone, empty HOME, quiet machine: 9 of 9 steps passed in 27 minutes; the top's mutants step ends OPEN on its pending row (24 of 30 on the all-modules draw, the control draw passes)"
+signoff-7,fc9c6c9,ime_channel,signoff,46240,8033.1,14.7,,11.2,,0,"layout of final-9 (unchanged since signoff-6), whole run with --record: SIGNOFF PASS, 28 checks pass (slack 90 of 90, drc, lvs, equiv, rtl, gatesim 20 of 20, crossings 8 of 8, bench, coverage 99.71% lines and 98.85% branches, mutants 28 of 30 and 15 of 20, power 50.84 mW, ir 0.393%/0.348%); routed utilization 54.0%"
