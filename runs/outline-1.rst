@@ -1,0 +1,61 @@
+outline-1: a wider partition for 53% utilization (trial, not adopted)
+=====================================================================
+
+The routed partition of final-9 fills 54.0% of its core, one point over the
+53% that sizes the outline. The trial widened the partition by 3.024 um, from
+168.48 to 171.504 um at the same 112.32 um height (``DIE_AREA 0 0 171.504
+112.32``, ``CORE_AREA 0.216 0.27 171.288 112.05``), which keeps the width on
+the top's 0.432 um placement step. The top grew by eight steps of the
+partition pitch, which became 179.712 um with 8.208 um channels (``DIE_AREA 0
+0 1473.336 125.28``, ``CORE_AREA 0.216 0.27 1473.12 125.01``). Nothing else
+changed: same RTL, constraints and flow settings, from commit ecefb32. A
+first try at 172.8 um gave 52.4%.
+
+Both levels were taken to GDS in a separate build and judged by
+``signoff run --only`` and the project's checks. No whole sign-off was run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - final-9 / top-eco-8
+     - outline-1
+   * - partition utilization, routed
+     - 54.0%
+     - 52.97% (core 19,122 um2, cells 8,017 um2)
+   * - partition setup / hold, sign-off slack, 90 items
+     - +14.7 / +11.2 ps
+     - +12.7 / +12.0 ps, all pass
+   * - partition clock skew (SS / FF)
+     - 23.0 / 16.1 ps
+     - 38.7 / 25.0 ps
+   * - top setup / hold, sign-off slack, 96 items
+     - all pass
+     - +7.8 / +3.1 ps, all pass
+   * - top electrical
+     - pass
+     - fail: 3 pins at 0.350 ns against 0.32 ns slew
+   * - skew across the hierarchy (SS / FF)
+     - 94.4 / 66.8 ps
+     - 121.1 / 83.9 ps, fails the 100 ps budget at SS
+   * - flat timing, func at SS
+     - +1.4 ps
+     - -17.1 ps, ``host_req_addr[118]`` to channel 3's landing register
+
+::
+
+    clk at SS: 80547 clock pins, earliest 1023.3 ps at scan_lockup_2_2/CLK,
+    latest 1144.4 ps at gen_channel[0].u_channel/u_stage.u_high.u_macro/rclk
+    clock skew 121.1 ps, budget 100 ps
+    FAIL: clock skew above the budget
+
+The partition meets 53% with slack at every corner, so the outline works for
+the partition alone. At the top, the longer trunk moves the west partitions'
+clock later: the station delays (``TRUNK_STATION_DELAYS``) were set from the
+arrivals of run top-clock-2 and need to be set again from this geometry, and
+the port budgets with them. The three slew misses come from the ECO's hold
+repair, which sized the repair buffer ``load_slew6601`` (a BUFx5) down to the
+delay cell HB1xp67 ahead of two buffers; barring the delay cells during the
+ECO's setup repair alone left it unchanged. A slew repair after the hold
+repair is the next thing to try. The trial is not adopted, and the
+signed-off layouts keep the 168.48 um outline.
