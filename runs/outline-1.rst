@@ -13,6 +13,9 @@ first try at 172.8 um gave 52.4%.
 
 Both levels were taken to GDS in a separate build and judged by
 ``signoff run --only`` and the project's checks. No whole sign-off was run.
+The top's figures below come from its second ECO, in which the delay cells
+were barred during the setup repair (see below); the first gave the same
+slew misses and also passed every slack item.
 
 .. list-table::
    :header-rows: 1
