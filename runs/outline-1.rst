@@ -59,6 +59,9 @@ arrivals of run top-clock-2 and need to be set again from this geometry, and
 the port budgets with them. The three slew misses come from the ECO's hold
 repair, which sized the repair buffer ``load_slew6601`` (a BUFx5) down to the
 delay cell HB1xp67 ahead of two buffers; barring the delay cells during the
-ECO's setup repair alone left it unchanged. A slew repair after the hold
-repair is the next thing to try. The trial is not adopted, and the
+ECO's setup repair alone left it unchanged. A third ECO ran the slew repair
+again after the hold repair, followed by a second short hold repair: it
+buffered 146 nets, yet sign-off read the same three pins at 0.350 ns, so the
+ECO's own timing does not see them over its limit less the 30% margin. That
+difference is the next thing to find. The trial is not adopted, and the
 signed-off layouts keep the 168.48 um outline.
