@@ -69,3 +69,5 @@ ci-2,5d27cbf,ime_top,ci,,,,,,,,"fresh clone, empty HOME, quiet machine: 9 of 9 s
 signoff-7,fc9c6c9,ime_channel,signoff,46240,8033.1,14.7,,11.2,,0,"layout of final-9 (unchanged since signoff-6), whole run with --record: SIGNOFF PASS, 28 checks pass (slack 90 of 90, drc, lvs, equiv, rtl, gatesim 20 of 20, crossings 8 of 8, bench, coverage 99.71% lines and 98.85% branches, mutants 28 of 30 and 15 of 20, power 50.84 mW, ir 0.393%/0.348%); routed utilization 54.0%"
 outline-1,ecefb32+,ime_channel,route-trial,,8017.3,12.7,,12.0,,,"partition 171.504 x 112.32 um (was 168.48): routed utilization 52.97%, sign-off slack 90 of 90 (--only placement,slack), skew 38.7/25.0 ps; not adopted"
 outline-1,ecefb32+,ime_top,eco-trial,,,7.8,,3.1,,,top 1473.336 um wide for the wider partitions: sign-off slack 96 of 96 but 3 slew misses (0.350 ns) after the ECO hold repair sized a repair buffer down to HB1xp67; hierarchy skew 121.1 ps at SS against 100; flat func setup -17.1 ps at SS; not adopted
+top-signoff-3,40e4f86,ime_top,signoff,40400,,7.4,,7.8,,7334,"layout of top-eco-8 with the partition of final-9, whole run with --record: SIGNOFF OPEN, 27 checks pass (slack 96 of 96, electrical, equiv, rtl, lvs, crossings 19 of 19, clocks 44 of 44, bench, coverage, gatesim 24 of 24, power 412.7 mW, ir 1.77%/1.74%, levels); open mutants 25 of 30 and 17 of 20, open drc (7,334 M4.W.3 over the nested macros, a tool row; make check-drc-nested-ime_top finds all inside their pins)"
+ci-3,580c5a7,ime_top,ci,,,,,,,,"fresh clone, empty HOME, beside the top sign-off: 9 of 9 steps passed in 27.6 minutes; the top mutants step caught 25 of 30 on the all-modules draw"
