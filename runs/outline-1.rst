@@ -53,10 +53,16 @@ slew misses and also passed every slack item.
     FAIL: clock skew above the budget
 
 The partition meets 53% with slack at every corner, so the outline works for
-the partition alone. At the top, the longer trunk moves the west partitions'
-clock later: the station delays (``TRUNK_STATION_DELAYS``) were set from the
-arrivals of run top-clock-2 and need to be set again from this geometry, and
-the port budgets with them. The three slew misses come from the ECO's hold
+the partition alone. At the top the latest clock pin hardly moved (1,144.4
+ps against 1,147.6 ps in top-eco-8), but the earliest did: the scan lockup
+latch ``scan_lockup_2_2`` sees the clock at 1,023.3 ps, where the earliest
+pin of top-eco-8 (``scan_lockup_14_2``) saw it at 1,053.2 ps. The lockups
+hang on the nearest trunk leaf; where this one sits on its leaf was not
+looked at. The top's own pins span 94.0 ps as before, and the
+partition's own skew grew from 23.0 to 38.7 ps at SS. The fix lies in the
+branch that serves the lockups, and perhaps in the station delays
+(``TRUNK_STATION_DELAYS``, set from the arrivals of run top-clock-2). The
+flat setup miss on a partition's landing register was not traced further. The three slew misses come from the ECO's hold
 repair, which sized the repair buffer ``load_slew6601`` (a BUFx5) down to the
 delay cell HB1xp67 ahead of two buffers; barring the delay cells during the
 ECO's setup repair alone left it unchanged. A third ECO ran the slew repair
