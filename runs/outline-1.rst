@@ -71,3 +71,52 @@ buffered 146 nets, yet sign-off read the same three pins at 0.350 ns, so the
 ECO's own timing does not see them over its limit less the 30% margin. That
 difference is the next thing to find. The trial is not adopted, and the
 signed-off layouts keep the 168.48 um outline.
+
+Second try: a tighter partition tree
+------------------------------------
+
+Both ends of the 121 ps lay on channel 0's leaf of the trunk: the lockup
+latch, and the partition's latest sink (its staging macro, 301.2 ps below the
+pin at SS against 287.6 ps in final-9). The leaf's tree balances the lockup
+against the pin's latency in the partition's timing view, not against its
+latest sink, so the partition's own skew adds to the spread. The partition
+was taken from its placement again with ``CTS_ARGS = -max_skew 25`` in place
+of 60, and the top from its placement with the new views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - first try
+     - ``-max_skew 25``
+   * - partition clock skew (SS / FF)
+     - 38.7 / 25.0 ps
+     - 21.8 / 18.0 ps
+   * - partition utilization; setup / hold, 90 items
+     - 52.97%; +12.7 / +12.0 ps
+     - 53.08%; +12.7 / +9.0 ps, all pass
+   * - skew across the hierarchy (SS / FF)
+     - 121.1 / 83.9 ps
+     - 78.1 / 68.8 ps, pass
+   * - top electrical
+     - 3 slew misses
+     - pass
+   * - top setup / hold, sign-off slack, 96 items
+     - +7.8 / +3.1 ps
+     - +4.4 / -7.8 ps: 4 of 96 items fail
+   * - flat timing, func at SS
+     - -17.1 ps
+     - -6.1 ps, ``host_req_data[531]`` to channel 4's landing register
+
+::
+
+    fail hold/func/FF: -0.007822 ns (at least 0), host_rsp_ready[0] to
+    gen_channel[0].u_channel/host_rsp_ready; 4 of 7509 endpoints miss,
+    by 0.02459 ns in all
+
+The hold misses are the handshake inputs of channel 0, timed from the west
+block's reference register. The ECO's hold repair found 58 ends and left
+these four, because its 10 ps setup margin bars more buffers there. The
+skew across the hierarchy is now better than in top-eco-8. The remaining
+misses are port windows of a few picoseconds, which the ECO has to close
+against the new trees. This try is not adopted either.

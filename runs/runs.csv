@@ -71,3 +71,5 @@ outline-1,ecefb32+,ime_channel,route-trial,,8017.3,12.7,,12.0,,,"partition 171.5
 outline-1,ecefb32+,ime_top,eco-trial,,,7.8,,3.1,,,top 1473.336 um wide for the wider partitions: sign-off slack 96 of 96 but 3 slew misses (0.350 ns) after the ECO hold repair sized a repair buffer down to HB1xp67; hierarchy skew 121.1 ps at SS against 100; flat func setup -17.1 ps at SS; not adopted
 top-signoff-3,40e4f86,ime_top,signoff,40400,,7.4,,7.8,,7334,"layout of top-eco-8 with the partition of final-9, whole run with --record: SIGNOFF OPEN, 27 checks pass (slack 96 of 96, electrical, equiv, rtl, lvs, crossings 19 of 19, clocks 44 of 44, bench, coverage, gatesim 24 of 24, power 412.7 mW, ir 1.77%/1.74%, levels); open mutants 25 of 30 and 17 of 20, open drc (7,334 M4.W.3 over the nested macros, a tool row; make check-drc-nested-ime_top finds all inside their pins)"
 ci-3,580c5a7,ime_top,ci,,,,,,,,"fresh clone, empty HOME, beside the top sign-off: 9 of 9 steps passed in 27.6 minutes; the top mutants step caught 25 of 30 on the all-modules draw"
+outline-2,ecefb32+,ime_channel,route-trial,,8038.3,12.7,,9.0,,,"outline-1 partition with CTS_ARGS -max_skew 25 (was 60): utilization 53.08%, skew 21.8/18.0 ps, sign-off slack and electrical pass (--only); not adopted"
+outline-2,ecefb32+,ime_top,eco-trial,,,4.4,,-7.8,,,"top on the outline-2 partition: hierarchy skew 78.1/68.8 ps, electrical passes, 4 hold items fail at FF by 7.8 ps (channel 0 handshake inputs), flat func setup -6.1 ps at SS; not adopted"
