@@ -76,10 +76,7 @@ def read_components(path, masters):
 def place(box, width, height, x, y, orientation):
     """A box of a master placed at (x, y) with a DEF orientation, as the placed bounding box."""
     def point(px, py):
-        table = {
-            "N": (px, py), "S": (width - px, height - py), "FN": (width - px, py), "FS": (px, height - py),
-            "E": (py, width - px), "W": (height - py, px), "FE": (py, px), "FW": (height - py, width - px),
-        }
+        table = {"N": (px, py), "S": (width - px, height - py), "FN": (width - px, py), "FS": (px, height - py)}
         if orientation not in table:
             fail(f"unknown orientation {orientation}")
         qx, qy = table[orientation]
