@@ -151,10 +151,8 @@ checks: $(addprefix check-scan-,$(LEVELS)) $(addprefix check-reset-,$(LEVELS)) c
 # the top's design rule markers against the memory macros inside its partitions, from the top's last whole sign-off
 # the sign-off sets aside markers within a black box's pins only for the top's own instances
 TOP_SIGNOFF_DIR ?= build/signoff/ime_top
-NESTED_MACRO_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef \
-	build/ime_channel/views/fakeregfile_128x64.lef
 nested_drc = python3 scripts/check_nested_macros_drc.py $(TOP_SIGNOFF_DIR)/report.json $(1) $(TOP_ECO_RESULTS)/6_final.def \
-	$(CHANNEL_RESULTS)/6_final.def build/ime_channel/abstract/ime_channel.lef $(NESTED_MACRO_LEFS)
+	$(CHANNEL_RESULTS)/6_final.def build/ime_channel/abstract/ime_channel.lef $(CHANNEL_MACRO_LEFS)
 
 check-drc-nested-ime_top:
 	mkdir -p $(CHECK_DIR)/ime_top

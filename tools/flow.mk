@@ -240,9 +240,10 @@ groute-ime_top: build/ime_top/groute/routed.done
 
 # pictures of the partition, placed and routed
 OPENROAD ?= openroad
-CHANNEL_IMAGE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef build/ime_channel/views/fakeregfile_128x64.lef \
+# the partition's memory macros as it was built with them, the staging macro from its run-time copy
+CHANNEL_MACRO_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef build/ime_channel/views/fakeregfile_128x64.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef
-channel_image = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 IMAGE_LEFS="$(CHANNEL_IMAGE_LEFS)" IMAGE_DEF=$(1) IMAGE_PNG=$(2) \
+channel_image = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 IMAGE_LEFS="$(CHANNEL_MACRO_LEFS)" IMAGE_DEF=$(1) IMAGE_PNG=$(2) \
 	IMAGE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init tools/layout_image.tcl > $(2:.png=.log) 2>&1
 
 .PHONY: images-ime_channel
