@@ -4,7 +4,8 @@ GATESYN ?= gatesyn
 LAYPNR ?= $(shell command -v laypnr)
 EQCHECK ?= eqcheck
 SIGNOFF ?= signoff
-FLOW_HOME ?= /opt/orfs/flow
+# scripts read it from the environment too, so the default must reach them
+export FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES := 8
 
 RTL_FILES := rtl/ime_pkg.sv $(filter-out rtl/ime_pkg.sv,$(sort $(wildcard rtl/*.sv)))
