@@ -73,3 +73,4 @@ top-signoff-3,40e4f86,ime_top,signoff,40400,,7.4,,7.8,,7334,"layout of top-eco-8
 ci-3,580c5a7,ime_top,ci,,,,,,,,"fresh clone, empty HOME, beside the top sign-off: 9 of 9 steps passed in 27.6 minutes; the top mutants step caught 25 of 30 on the all-modules draw"
 outline-2,ecefb32+,ime_channel,route-trial,,8038.3,12.7,,9.0,,,"outline-1 partition with CTS_ARGS -max_skew 25 (was 60): utilization 53.08%, skew 21.8/18.0 ps, sign-off slack and electrical pass (--only); not adopted"
 outline-2,ecefb32+,ime_top,eco-trial,,,4.4,,-7.8,,,"top on the outline-2 partition: hierarchy skew 78.1/68.8 ps, electrical passes, 4 hold items fail at FF by 7.8 ps (channel 0 handshake inputs), flat func setup -6.1 ps at SS; not adopted"
+ci-4,00f1849,ime_top,ci,,,,,,,,"fresh clone, empty HOME, FLOW_HOME unset, quiet machine: 9 of 9 steps passed in 22.5 minutes (a run before the export of FLOW_HOME stopped at synthesis with FLOW_HOME unset)"
