@@ -38,9 +38,9 @@ proc setting { name } {
 }
 
 set targets {
-  ime_channel {width 168.5 height 112.3 util_min 40.0 util_max 60.0 max_layer M6 chains 2
+  ime_channel {width 171.5 height 112.3 util_min 40.0 util_max 60.0 max_layer M6 chains 2
     macros {fakeram_256x128 {1 MY} fakeregfile_128x64 {2 R0} fakeram7_64x28 {1 R0}}}
-  ime_top {width 1449.1 height 125.3 util_min 75.0 util_max 90.0 max_layer M7 chains 16
+  ime_top {width 1473.3 height 125.3 util_min 75.0 util_max 90.0 max_layer M7 chains 16
     macros {ime_channel {8 R0}}}
 }
 if { ![dict exists $targets $level] } {

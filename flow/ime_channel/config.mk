@@ -28,8 +28,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(CHANNEL_FLOW)/rc.tcl
 
 # floorplan
-export DIE_AREA = 0 0 168.48 112.32
-export CORE_AREA = 0.216 0.27 168.264 112.05
+export DIE_AREA = 0 0 171.504 112.32
+export CORE_AREA = 0.216 0.27 171.288 112.05
 export POST_FLOORPLAN_TCL = $(CHANNEL_FLOW)/floorplan.tcl
 export PRE_FLOORPLAN_TCL = $(CHANNEL_FLOW)/keep_scan_enable.tcl
 export SCAN_SWAP_TCL = $(CHANNEL_FLOW)/scan_swap.tcl
@@ -71,7 +71,7 @@ export PRE_RESIZE_TCL = $(CHANNEL_FLOW)/split_ports.tcl
 
 # clock tree
 export PRE_CTS_TCL = $(CHANNEL_FLOW)/pre_cts.tcl
-export CTS_ARGS = -max_skew 60
+export CTS_ARGS = -max_skew 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CHANNEL_FLOW)/post_cts.tcl
 

@@ -26,8 +26,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CHANNEL_LIB_FAST)
 export LAYER_PARASITICS_FILE = $(CHANNEL_FLOW)/rc.tcl
 
 # floorplan
-export DIE_AREA = 0 0 1449.144 125.28
-export CORE_AREA = 0.216 0.27 1448.928 125.01
+export DIE_AREA = 0 0 1473.336 125.28
+export CORE_AREA = 0.216 0.27 1473.12 125.01
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
 export PRE_FLOORPLAN_TCL = $(CHANNEL_FLOW)/keep_scan_enable.tcl
 export SCAN_SWAP_TCL = $(CHANNEL_FLOW)/scan_swap.tcl
