@@ -180,7 +180,7 @@ eco-ime_top: $(TOP_ECO)/eco.sdc
 	rm -rf $(TOP_ECO_RESULTS)
 	mkdir -p $(TOP_ECO_RESULTS)
 	$(call flow_make,ime_top) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/ime_top/eco.tcl) RUN_LOG_NAME_STEM=eco \
-		ECO_DIR=$(abspath $(TOP_ECO)) ECO_SDC=$(abspath $(TOP_ECO))/eco.sdc ECO_HOLD_MARGIN=0.005 \
+		ECO_DIR=$(abspath $(TOP_ECO)) ECO_SDC=$(abspath $(TOP_ECO))/eco.sdc ECO_HOLD_MARGIN=0.005 ECO_SETUP_MARGIN=0.020 ECO_WINDOW_SETUP=0.020 ECO_PAD_CELL=BUFx2_ASAP7_75t_SL ECO_PAD_MIN_SETUP=0.020 \
 		ECO_INPUT_ODB=$(TOP_RESULTS)/6_final.odb ECO_OUTPUT_ODB=$(TOP_ECO_RESULTS)/6_1_fill.odb \
 		ECO_SPEF_SLOW=$(abspath $(TOP_ECO))/signoff/parasitics/SS.spef ECO_SPEF_FAST=$(abspath $(TOP_ECO))/signoff/parasitics/FF.spef \
 		ECO_SLOW_LIBS="$(call eco_libs,SS,slow)" ECO_FAST_LIBS="$(call eco_libs,FF,fast)"
