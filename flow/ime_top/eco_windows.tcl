@@ -1,0 +1,86 @@
+# Narrow windows between setup at SS and hold at FF, after the hold repair of the ECO.
+# A hold buffer of the regular threshold voltage costs 2.6 times its FF delay at SS, one of the super-low 2.0 times
+# (BUFx2 at channel 0's host_rsp_ready, trial outline-2: 10.9 against 28.2 ps, and 8.5 against 17.4 ps at channel 4).
+# Ends that miss hold, or keep less than setup_target of setup, have the hold buffers on their worst paths swapped
+# to the super-low flavour of the same cell, which keeps footprint and wires, one at a time and only as many as it takes:
+# the swaps count against the top's SLVT share (32%), which all hold buffers on those paths took to 32.8% (run top-eco-9,
+# first try). Ends that then miss hold get buffers of pad_cell ahead of them while their setup slack, the worst over
+# the corners, stays at or above min_setup.
+# Slacks from find_timing_paths are in seconds, from get_property in the user's ns.
+
+proc eco_low_vt_twin { master } {
+  if { ![regexp {^(BUF|HB)} $master] || ![regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} twin] } {
+    return ""
+  }
+  if { [get_lib_cells -quiet */$twin] eq "" } {
+    return ""
+  }
+  return $twin
+}
+
+# swaps the hold buffers on a path one at a time, from the end back, until the end's setup slack reaches
+# setup_goal; with keep_hold set, it also stops before the end's hold slack would fall under keep_hold
+proc eco_swap_path { path_end end_pin setup_goal keep_hold } {
+  set swapped 0
+  foreach pin [lreverse [[$path_end path] pins]] {
+    if { [get_property $end_pin slack_max] >= $setup_goal } {
+      break
+    }
+    if { [$pin is_top_level_port] || ![string match "*/Y" [get_full_name $pin]] } {
+      continue
+    }
+    set name [get_full_name [$pin instance]]
+    if { ![string match hold* $name] } {
+      continue
+    }
+    set cell [get_cells $name]
+    set before [get_property $cell ref_name]
+    set twin [eco_low_vt_twin $before]
+    if { $twin eq "" } {
+      continue
+    }
+    replace_cell $cell $twin
+    if { $keep_hold ne "" && [get_property $end_pin slack_min] < $keep_hold } {
+      replace_cell $cell $before
+      break
+    }
+    incr swapped
+  }
+  return $swapped
+}
+
+proc eco_tight_windows { setup_target hold_target pad_cell min_setup } {
+  set swaps 0
+  set pads 0
+  # ends that miss hold: their hold buffers until setup has room for two more buffers
+  set hold_ends {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 2000 -endpoint_path_count 1] {
+    set pin [$path_end pin]
+    lappend hold_ends $pin
+    incr swaps [eco_swap_path $path_end $pin [expr {$min_setup + 0.040}] ""]
+  }
+  # ends short of setup: their hold buffers until setup reaches the target, while hold keeps its own
+  foreach path_end [find_timing_paths -path_delay max -slack_max $setup_target -group_path_count 5000 -endpoint_path_count 1] {
+    set pin [$path_end pin]
+    if { [get_property $pin slack_min] < $hold_target } {
+      continue
+    }
+    incr swaps [eco_swap_path $path_end $pin $setup_target $hold_target]
+  }
+  # then buffers ahead of the ends that still miss hold
+  foreach pin $hold_ends {
+    set name [get_full_name $pin]
+    for { set round 0 } { $round < 4 && [get_property $pin slack_min] < $hold_target } { incr round } {
+      set setup [get_property $pin slack_max]
+      if { $setup < $min_setup } {
+        puts "eco: hold end $name left at [format %.4f [get_property $pin slack_min]] ns, setup [format %.4f $setup] ns"
+        break
+      }
+      set tail [regsub -all {[^A-Za-z0-9_]} $name _]
+      insert_buffer -buffer_cell $pad_cell -load_pins [list $pin] -buffer_name hold_pad_$tail -net_name hold_pad_$tail
+      incr pads
+    }
+    puts "eco: hold end $name at [format %.4f [get_property $pin slack_min]] ns, setup [format %.4f [get_property $pin slack_max]] ns"
+  }
+  puts "eco: $swaps hold buffers swapped to the super-low threshold voltage, $pads buffers ahead of hold ends"
+}
