@@ -120,3 +120,11 @@ these four, because its 10 ps setup margin bars more buffers there. The
 skew across the hierarchy is now better than in top-eco-8. The remaining
 misses are port windows of a few picoseconds, which the ECO has to close
 against the new trees. This try is not adopted either.
+
+Adopted
+-------
+
+The second try's partition was taken into the main line unchanged. Its top
+closed once the ECO swapped the regular-threshold hold buffers on the
+narrow windows for super-low ones and repaired setup to 20 ps; the diagnosis
+and the figures are in ``runs/top-eco-9.rst``.

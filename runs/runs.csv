@@ -74,3 +74,6 @@ ci-3,580c5a7,ime_top,ci,,,,,,,,"fresh clone, empty HOME, beside the top sign-off
 outline-2,ecefb32+,ime_channel,route-trial,,8038.3,12.7,,9.0,,,"outline-1 partition with CTS_ARGS -max_skew 25 (was 60): utilization 53.08%, skew 21.8/18.0 ps, sign-off slack and electrical pass (--only); not adopted"
 outline-2,ecefb32+,ime_top,eco-trial,,,4.4,,-7.8,,,"top on the outline-2 partition: hierarchy skew 78.1/68.8 ps, electrical passes, 4 hold items fail at FF by 7.8 ps (channel 0 handshake inputs), flat func setup -6.1 ps at SS; not adopted"
 ci-4,00f1849,ime_top,ci,,,,,,,,"fresh clone, empty HOME, FLOW_HOME unset, quiet machine: 9 of 9 steps passed in 22.5 minutes (a run before the export of FLOW_HOME stopped at synthesis with FLOW_HOME unset)"
+final-10,bce58f7,ime_channel,6_final,54266,8095.3,12.7,0,9.0,,0,"171.504 um outline, CTS -max_skew 25; DEF identical to trial outline-2; utilization 53.08%; skew 21.8/18.0 ps; SLVT 9.1%; scan 2 x 4,624 flops and reset pass; IR fails at sign-off (signoff-8)"
+top-eco-9,a46b9f0,ime_top,eco,43214,,16.9,,5.3,,0,"top on final-10, synthesized again; ECO with setup to 20 ps and 641 hold buffers swapped to SLVT on narrow windows, 17 buffers ahead of hold ends (a first form swapped 3,700 and took SLVT to 32.8%); partial sign-off slack 96 of 96 and electrical pass; flat timing passes (setup +4.4 ps SS, hold +10.4 ps FF); skew 51.3/28.4 ps top, 67.7/64.7 ps across; SLVT 25.7%; scan 16 chains (longest 4,761), reset and MBIST (12,040 cycles) pass"
+signoff-8,bce58f7,ime_channel,signoff,54266,8038.3,12.7,,9.0,,0,"layout of final-10, whole run with --record: SIGNOFF FAIL on ir only (0.739% VDD, 0.811% VSS against 0.5% at the macro clock buffers, the M5 grid 5.6 um short of the moved macro column); 27 checks pass (slack 90 of 90, power 50.92 mW, bench, coverage, mutants, gatesim)"
