@@ -161,3 +161,42 @@ check-drc-nested-ime_top:
 		> $(CHECK_DIR)/ime_top/violations_moved.txt
 	@echo "one marker moved 60 um east, off the macros:"
 	! $(call nested_drc,$(CHECK_DIR)/ime_top/violations_moved.txt)
+
+# unit benches, one for each file list, the top being the list's name with _tb added once
+UNIT_LISTS ?= tests/unit
+UNIT_DIR ?= build/unit
+UNIT_TIMEOUT ?= 300
+UNIT_BENCHES = $(basename $(notdir $(wildcard $(UNIT_LISTS)/*.f)))
+
+# the reset synchronizer instantiates kit cells, so every bench gets the kit's models as libraries
+# a library file fills in only the modules that no list defines, so a bench's own cell model still wins
+UNIT_CELL_FILES = $(wildcard $(CELL_MODELS)/asap7sc7p5t_*_RVT_*.v)
+
+.PHONY: unit-tests
+unit-tests:
+	@test -n "$(UNIT_BENCHES)" || { echo "no unit benches in $(UNIT_LISTS)"; false; }
+	@test -n "$(UNIT_CELL_FILES)" || { echo "no cell models in $(CELL_MODELS)"; false; }
+	@rm -rf $(UNIT_DIR)
+	@failed=""; \
+	for bench in $(UNIT_BENCHES); do \
+		log=$(UNIT_DIR)/$$bench/sim.log; \
+		mkdir -p $(UNIT_DIR)/$$bench; \
+		top=$${bench%_tb}_tb; \
+		start=$$(date +%s%N); \
+		timeout $(UNIT_TIMEOUT) $(POPPY) sim -f $(UNIT_LISTS)/$$bench.f --top $$top --seed $(SIM_SEED) \
+			--threads 1 --build-threads 1 $(addprefix -v ,$(UNIT_CELL_FILES)) > $$log 2>&1; \
+		status=$$?; \
+		time=$$(( ($$(date +%s%N) - start) / 10000000 )); \
+		if test $$status -eq 0 && grep -q "^BENCH PASS" $$log && ! grep -q -E "BENCH FAIL|^ERROR|^FATAL|: error:" $$log; then \
+			verdict=PASS; \
+		else \
+			verdict="FAIL (exit $$status)"; \
+			failed="$$failed $$bench"; \
+		fi; \
+		printf "%-16s %-14s %d.%02d s\n" $$bench "$$verdict" $$((time / 100)) $$((time % 100)); \
+	done; \
+	for bench in $$failed; do \
+		echo "=== end of $(UNIT_DIR)/$$bench/sim.log"; \
+		tail -n 10 $(UNIT_DIR)/$$bench/sim.log; \
+	done; \
+	test -z "$$failed" || { echo "failed benches:$$failed"; false; }
