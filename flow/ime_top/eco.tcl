@@ -37,7 +37,7 @@ repair_design -slew_margin 30 -cap_margin 30 -max_wire_length $::env(TOP_MAX_WIR
 # host_req_data[531] +8.7 ps by the view, -6.1 ps flat)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.010 -max_buffer_percent 50 -verbose
-# narrow windows: hold buffers to the super-low threshold voltage, then buffers ahead of the ends still short of hold
+# narrow windows: hold buffers to the low threshold voltage, then buffers ahead of the ends still short of hold
 source [file join [file dirname [info script]] eco_windows.tcl]
 eco_tight_windows $::env(ECO_WINDOW_SETUP) $::env(ECO_HOLD_MARGIN) $::env(ECO_PAD_CELL) $::env(ECO_PAD_MIN_SETUP)
 report_worst_slack -max

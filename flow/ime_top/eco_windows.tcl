@@ -1,15 +1,16 @@
 # Narrow windows between setup at SS and hold at FF, after the hold repair of the ECO.
-# A hold buffer of the regular threshold voltage costs 2.6 times its FF delay at SS, one of the super-low 2.0 times
-# (BUFx2 at channel 0's host_rsp_ready, trial outline-2: 10.9 against 28.2 ps, and 8.5 against 17.4 ps at channel 4).
-# Ends that miss hold, or keep less than setup_target of setup, have the hold buffers on their worst paths swapped
-# to the super-low flavour of the same cell, which keeps footprint and wires, one at a time and only as many as it takes:
-# the swaps count against the top's SLVT share (32%), which all hold buffers on those paths took to 32.8% (run top-eco-9,
-# first try). Ends that then miss hold get buffers of pad_cell ahead of them while their setup slack, the worst over
-# the corners, stays at or above min_setup.
+# A hold buffer of the regular threshold voltage costs 2.6 times its FF delay at SS and a super-low one 2.0 times
+# (BUFx2: 28.2 against 10.9 ps, 17.4 against 8.5 ps, trial outline-2); a low-threshold BUFx2 took 21.0 ps at SS
+# (run top-eco-10).
+# Ends that miss hold, or keep less than setup_target of setup, have the regular-threshold hold buffers on their worst
+# paths swapped, one at a time and only as many as it takes, to the low-threshold cell of the same footprint, which
+# keeps placement and wires. Super-low cells would gain more, but they count against the top's SLVT share (32%),
+# which 6,760 such swaps took to 37.4% (run top-eco-10). Ends that then miss hold get buffers of pad_cell ahead of
+# them while their setup slack, the worst over the corners, stays at or above min_setup.
 # Slacks from find_timing_paths are in seconds, from get_property in the user's ns.
 
 proc eco_low_vt_twin { master } {
-  if { ![regexp {^(BUF|HB)} $master] || ![regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} twin] } {
+  if { ![regexp {^(BUF|HB)} $master] || ![regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} twin] } {
     return ""
   }
   if { [get_lib_cells -quiet */$twin] eq "" } {
@@ -82,5 +83,5 @@ proc eco_tight_windows { setup_target hold_target pad_cell min_setup } {
     }
     puts "eco: hold end $name at [format %.4f [get_property $pin slack_min]] ns, setup [format %.4f [get_property $pin slack_max]] ns"
   }
-  puts "eco: $swaps hold buffers swapped to the super-low threshold voltage, $pads buffers ahead of hold ends"
+  puts "eco: $swaps hold buffers swapped to the low threshold voltage, $pads buffers ahead of hold ends"
 }
