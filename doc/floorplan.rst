@@ -36,33 +36,39 @@ figures in the second table.
    * - total
      - 9,104
 
-At 53% the total needs a core of about 17,200 um2. The core is 3,112 sites by
-414 rows, 168.05 x 111.78 um or 18,780 um2, which leaves room for the upper
-growth of 24% (54%). The die adds 0.216 um at the sides and 0.27 um at the top
-and bottom, so it is 168.48 x 112.32 um. The plan's 140 x 93 um outline was
-sized for 4,400 um2 of cells, and the partition as built came to 80.7% of it
-after placement, so the outline grew with the synthesized area.
+At 53% the total needs a core of about 17,200 um2. The first outline had a
+core of 3,112 sites by 414 rows, 168.05 x 111.78 um, and a die of 168.48 x
+112.32 um. The plan's 140 x 93 um outline was sized for 4,400 um2 of cells,
+and the partition as built came to 80.7% of it after placement, so the outline
+grew with the synthesized area.
+
+The routed partition of run final-9 filled 54.0% of that core, one point over
+the target, so the partition was widened by seven sites of the top's 0.432 um
+placement step, 3.024 um, at the same height (trial outline-1). The core is
+now 3,168 sites by 414 rows, 171.072 x 111.78 um or 19,122 um2, and the die
+171.504 x 112.32 um (``DIE_AREA 0 0 171.504 112.32``, ``CORE_AREA 0.216 0.27
+171.288 112.05``). The partition's clock tree is built with a skew target of
+25 ps in place of 60 ps, since with 60 ps its own skew rose to 38.7 ps at SS
+and the skew across the hierarchy to 121 ps (see Top outline).
 
 .. list-table::
    :header-rows: 1
 
-   * - Routed partition, run final-5
+   * - Routed partition, run final-11
      - Area (um2)
-   * - 50,540 standard cells, 1,261 of them hold buffers
-     - 7,580.7
-   * - taps
+   * - 52,240 standard cells, 1,257 of them hold buffers
+     - 8,008.2
+   * - 1,955 taps
      - 57.0
    * - four macros
      - 2,054.1
    * - total
-     - 9,691.8
-   * - core, 168.05 x 111.78 um
-     - 18,784.4
+     - 10,119.3
+   * - core, 171.072 x 111.78 um
+     - 19,122.4
 
-The routed partition uses 51.6% of its core. At 53% the same area needs a
-core of 18,286 um2, 165.8 x 110.3 um at the present aspect, so the outline is
-2.7% larger than the target calls for. It is kept, because a smaller outline
-moves every pin and station of the top.
+The routed partition uses 52.92% of its core. Counted the same way, final-9
+used 54.0% of the 168.05 um core.
 
 The floorplan check fails once placement fills more than 60% of the core,
 which marks a netlist that has outgrown the outline. Kept at 53% with the same
@@ -195,7 +201,12 @@ a 5.4 um pitch, since a pair of straps and the pitch span 6.07 um. Rebuilt on
 the layout of final-5 and solved with sign-off's instance powers (run ir-trial-1), the drop
 was 0.40% with twice the straps at 0.12 um, 0.39% with M6 at half the pitch
 and 0.34% with straps of 0.216 um over the macros alone, which was taken. The routed
-partition of final-9 drops 0.393% on VDD and 0.348% on VSS (run signoff-6).
+partition of final-9 dropped 0.393% on VDD and 0.348% on VSS (run signoff-7).
+On the wider outline the core's M5 straps start 3.324 um from the core's
+edge, which keeps the last pair 2.5 um west of the staging macros as before.
+At an offset of 0.3 um the macro clock buffers at the rows' east end were fed
+along 4.5 um of rail and dropped 0.74% (run signoff-8). The routed partition
+of final-11 drops 0.348% on VDD and 0.324% on VSS (run signoff-9).
 The halo keeps rows 1.62 um away above and below each macro.
 
 Signals route on M2 to M6. Nothing of the partition lies above M6, so the
@@ -218,14 +229,14 @@ M5 tracks. The height is the partition's 112.32 um plus two bands of
      - 0.216 to 35.216
    * - channel 0 origin
      - 43.632
-   * - partition step, 168.48 um and an 8.208 um channel
-     - 176.688
+   * - partition step, 171.504 um and an 8.208 um channel
+     - 179.712
    * - channel 7 origin
-     - 1,280.448
+     - 1,301.616
    * - channel 7, east edge and core edge
-     - 1,448.928
+     - 1,473.120
    * - die width
-     - 1,449.144
+     - 1,473.336
 
 The partitions sit at y = 6.48 um and fill 84% of the core. The west block
 and the channels between the partitions have rows of their own. The top's
@@ -389,27 +400,26 @@ The skew budget is 80 ps inside a partition and 100 ps across the hierarchy.
 .. list-table::
    :header-rows: 1
 
-   * - Core clock arrivals (partition final-5, top top-eco-4)
+   * - Core clock arrivals (partition final-11, top top-eco-10)
      - SS
      - FF
    * - inside the partition, alone
-     - 38.1 ps
-     - 24.0 ps
+     - 26.2 ps
+     - 22.0 ps
    * - the top's own registers and lockups
-     - 90.4 ps
-     - 46.2 ps
+     - 92.6 ps
+     - 52.4 ps
    * - across the hierarchy, all eight partitions with parasitics
-     - 107.5 ps
-     - 76.0 ps
-   * - across the hierarchy, flip-flops only
-     - 94.8 ps
-     - not measured
+     - 102.9 ps
+     - 83.7 ps
 
-Across the hierarchy the earliest clock pin at SS is a scan lockup latch
-(1,022.9 ps) and the latest a staging macro of partition 0 (1,130.4 ps). The
-stations are balanced to the west block, whose mean (1,064 ps by extraction)
-lies 10 to 35 ps before the partitions' means, so one more delay buffer on
-the matched branch would centre them. That has not been run.
+Across the hierarchy the earliest clock pin at SS is the scan lockup latch
+``scan_lockup_15_2`` (1,043.6 ps) and the latest a staging macro of
+partition 2 (1,146.5 ps), so the budget is missed by 2.9 ps at SS. On the
+layouts of final-10 and top-eco-9 the same measure was 67.7 ps. With the
+partition's tree at a skew target of 60 ps on the 171.5 um outline, the
+partition's own skew was 38.7 ps and the skew across the hierarchy 121.1 ps
+at SS (trial outline-1, first try), so the partition's target is 25 ps.
 
 Scan
 ----
@@ -477,8 +487,8 @@ chain is given to the check of the top, since the abstract does not show it.
      - Partition
      - Top
    * - die size
-     - 168.5 x 112.3 um within 3%
-     - 1,449 x 125 um within 3%
+     - 171.5 x 112.3 um within 3%
+     - 1,473 x 125 um within 3%
    * - utilization
      - 40 to 60% after placement
      - 75 to 90%

@@ -254,13 +254,13 @@ clock tree and repair to 4,800 to 5,500 um2. The four macros add 2,054 um2
 (1,404 + 88 + 2 x 281). At the required 53% utilization (cells, taps and
 macros over the core) the core needs 12,800 to 14,200 um2, about
 140 x 93 um at 3:2. The partition as built synthesizes to 6,370 um2 at
-``ROUND_STAGES = 1``, so the outline is 168.5 x 112.3 um, still 3:2 (the
-derivation is in :doc:`floorplan`). The 84 um data macro fits the height with
-rows above and below it. The routed partition of run final-9 holds 8,090 um2 of standard cells and
-taps (54,308 cells) and the macros' 2,054 um2, 10,144 um2 in all, which is
-54.0% of the core. At the required 53% the core would need 19,140 um2, 1.9%
-more than the outline gives, for example 169.4 x 113.0 um at 3:2. The outline
-of 168.5 x 112.3 um is kept, because the top is floorplanned around it.
+``ROUND_STAGES = 1``, so the first outline was 168.5 x 112.3 um, still 3:2
+(the derivation is in :doc:`floorplan`). The 84 um data macro fits the height
+with rows above and below it. The routed partition of run final-9 filled
+54.0% of that core, so the outline was widened to 171.5 x 112.3 um, where the
+routed partition of run final-11 holds 8,065 um2 of standard cells and taps (52,240 cells and
+1,955 taps) and the macros' 2,054 um2, 10,119 um2 in all, which is 52.92% of
+the core of 19,122 um2.
 
 The RTL is frozen at commit 3c89f43. Its logic is that of commit b746714,
 from which both levels were laid out, and the one later change removed an
@@ -273,11 +273,11 @@ port buffers, the buffers drive their ports from the oldest entry, and host
 requests land in a register first (review finding P1, run record final-9).
 
 The top is one row: a west block of about 35 um, then the eight partitions
-with 8 um channels, which gives ``35 + 8 * 168.5 + 7 * 8 = 1,439`` um plus
-edge margins, 1,449 um. Bands of about 6 um above and below the row carry
+with 8 um channels, which gives ``35 + 8 * 171.5 + 7 * 8 = 1,463`` um plus
+edge margins, 1,473 um. Bands of about 6 um above and below the row carry
 the spine, the clock trunk and the top's repeaters, because M7 runs
 vertically and M8 carries power, so the top has no horizontal signal layer
-over a partition. The die is 1,449 x 125 um, near 12:1. Partitions
+over a partition. The die is 1,473 x 125 um, near 12:1. Partitions
 route on M1 to M6 with M6 power pins, the top on M1 to M7, and M8 and M9
 carry the power mesh under the bumps. The detailed plan is in
 :doc:`floorplan`.

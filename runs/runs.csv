@@ -77,3 +77,6 @@ ci-4,00f1849,ime_top,ci,,,,,,,,"fresh clone, empty HOME, FLOW_HOME unset, quiet 
 final-10,bce58f7,ime_channel,6_final,54266,8095.3,12.7,0,9.0,,0,"171.504 um outline, CTS -max_skew 25; DEF identical to trial outline-2; utilization 53.08%; skew 21.8/18.0 ps; SLVT 9.1%; scan 2 x 4,624 flops and reset pass; IR fails at sign-off (signoff-8)"
 top-eco-9,a46b9f0,ime_top,eco,43214,,16.9,,5.3,,0,"top on final-10, synthesized again; ECO with setup to 20 ps and 641 hold buffers swapped to SLVT on narrow windows, 17 buffers ahead of hold ends (a first form swapped 3,700 and took SLVT to 32.8%); partial sign-off slack 96 of 96 and electrical pass; flat timing passes (setup +4.4 ps SS, hold +10.4 ps FF); skew 51.3/28.4 ps top, 67.7/64.7 ps across; SLVT 25.7%; scan 16 chains (longest 4,761), reset and MBIST (12,040 cycles) pass"
 signoff-8,bce58f7,ime_channel,signoff,54266,8038.3,12.7,,9.0,,0,"layout of final-10, whole run with --record: SIGNOFF FAIL on ir only (0.739% VDD, 0.811% VSS against 0.5% at the macro clock buffers, the M5 grid 5.6 um short of the moved macro column); 27 checks pass (slack 90 of 90, power 50.92 mW, bench, coverage, mutants, gatesim)"
+final-11,e83d086,ime_channel,6_final,54195,8065.2,9.7,0,5.6,,0,"final-10 with the core M5 straps at offset 3.324 um; utilization 52.92%; skew 26.2/22.0 ps; SLVT 8.3%; scan 2 x 4,624 flops and reset pass"
+signoff-9,5cf72a6,ime_channel,signoff,54195,8008.2,9.7,,5.6,,0,"layout of final-11, whole run with --record: SIGNOFF PASS, 28 checks (slack 90 of 90, ir 0.348%/0.324%, power 50.94 mW, drc, lvs, equiv, rtl, bench, coverage, mutants, gatesim)"
+top-eco-10,0587c64,ime_top,eco,41734,,0.0,,6.0,,0,"top on final-11, synthesized again; worst setup 0 ps where a scan lockup latch borrows time; reg_clk long wires buffered after the tree (0.35 ns slew at SS before); ECO swaps 877 hold buffers to LVT (SLVT swaps at a 45 ps goal took the share to 37.4%; removing hold buffers left 14 hold ends short), sign-off slack 96 of 96 and electrical pass (--only); flat setup -24.7 ps at SS and hierarchy skew 102.9 ps at SS fail; SLVT 21.2%; scan, reset, MBIST (12,040 cycles) pass"
