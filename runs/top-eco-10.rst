@@ -92,8 +92,12 @@ Two of the project's checks fail on this layout and stay open:
   ``gen_channel[4].u_channel/u_host_if.u_req.store[0][97]`` at 1,112.5 ps,
   where sign-off counts from a register of the west block. The path carries
   ten hold buffers, now all of low or super-low threshold, and 28.5 ps of
-  hold at FF by the view. Which part of the 43 ps comes from the reference
-  and which from the view's arcs was not separated.
+  hold at FF by the view. A one-off flat run at SS, with this port's input
+  delay taken from sign-off's reference register ``u_regs.err_count[219]``
+  (1,074.7 ps) instead, gave +13.2 ps on the same path: 37.9 ps of the gap
+  come from the reference and 5.3 ps from the partition's view. The flat
+  check was not changed; counting its budgets from sign-off's reference
+  registers is the next step.
 * The skew across the hierarchy is 102.9 ps at SS: the earliest clock pin is
   the lockup latch ``scan_lockup_15_2`` (1,043.6 ps), the latest a staging
   macro of partition 2 (1,146.5 ps). The partition's latest sink lies 313.2
