@@ -134,13 +134,18 @@ check-skew-hierarchy:
 TIMING_MODES := func shift capture mbist
 TIMING_CORNERS := SS FF
 
+# the port budgets count from the reference registers that the top's sign-off chose, read from its effective
+# constraints of each mode and corner: the constraints' own choice, made on the flat design, falls on a partition's
+# register and moved the budgets by 38 ps (run top-eco-10)
+FLAT_SDC_DIR ?= $(TOP_SIGNOFF_DIR)/timing
+
 check-flat-timing:
 	$(call write_netlists,$(flat_netlists))
 	rm -rf $(CHECK_DIR)/flat
 	mkdir -p $(CHECK_DIR)/flat
 	$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),CHECK_MODE=$(mode) CHECK_CORNER=$(corner) \
 		CHECK_NETLISTS="$(flat_netlists)" CHECK_TOP=ime_top CHECK_LIBS="$(call corner_libs,$(corner))" \
-		CHECK_SPEF="$(flat_spef)" CHECK_SDC=constraints/ime_top/$(mode).sdc \
+		CHECK_SPEF="$(flat_spef)" CHECK_SDC=$(FLAT_SDC_DIR)/$(mode)/$(corner)/effective.sdc CHECK_SDC_NS=1 \
 		$(TIMING_TOOL) -exit scripts/flat_timing.tcl > $(CHECK_DIR)/flat/$(mode)_$(corner).log 2>&1 || status=1;)) \
 	grep -h "worst setup\|FAIL" $(CHECK_DIR)/flat/*.log; test -z "$$status" && $(no_empty_match) $(CHECK_DIR)/flat/*.log && \
 		test $$(cat $(CHECK_DIR)/flat/*.log | grep -c "^pass: flat timing") -eq $(words $(foreach mode,$(TIMING_MODES),$(TIMING_CORNERS)))
