@@ -58,9 +58,14 @@ foreach item $parasitics {
 
 # the layouts carry their trees, so the port budgets count from the registers' mean arrival
 set ::clock_tree_built 1
+# sign-off writes its effective constraints in ns, and the kit's libraries count in ps
+if { [info exists ::env(CHECK_SDC_NS)] } {
+  set_cmd_units -time ns -capacitance fF -resistance kohm
+}
 if { [catch {read_sdc [need_file [need CHECK_SDC]]} message] } {
   fail "cannot read the constraints: $message"
 }
+set_cmd_units -time ps -capacitance fF -resistance kohm
 set_propagated_clock [all_clocks]
 
 set setup [worst_slack -max]
