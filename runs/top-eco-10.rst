@@ -62,7 +62,7 @@ Results
      - pass, hold +6.0 ps; pass
    * - flat timing, setup at SS / hold at FF
      - +4.4 / +10.4 ps
-     - -24.7 / +9.8 ps, fails
+     - -24.7 / +9.8 ps, fails; against sign-off's budgets 0 / +6.4 ps
    * - skew across the hierarchy (SS / FF)
      - 67.7 / 64.7 ps
      - 102.9 / 83.7 ps, fails the 100 ps budget at SS
@@ -82,7 +82,7 @@ Results
      - pass
      - pass; chains up to 4,761 flops, MBIST 12,040 cycles
 
-Two of the project's checks fail on this layout and stay open:
+Two of the project's checks failed on this layout as they stood:
 
 * Flat timing misses setup at SS by 24.7 ps, on
   ``host_req_addr[146]`` to ``gen_channel[4].u_channel/u_host_if.landed_data[154]``.
@@ -96,8 +96,13 @@ Two of the project's checks fail on this layout and stay open:
   delay taken from sign-off's reference register ``u_regs.err_count[219]``
   (1,074.7 ps) instead, gave +13.2 ps on the same path: 37.9 ps of the gap
   come from the reference and 5.3 ps from the partition's view. The flat
-  check was not changed; counting its budgets from sign-off's reference
-  registers is the next step.
+  check now reads the top's effective constraints from its last sign-off, so
+  that its budgets count from the same reference registers, and it passes in
+  every mode and corner on this layout (setup 0 ps at SS where the lockup
+  latch ``scan_lockup_8_2`` borrows time, as in sign-off; hold +6.4 ps at FF),
+  read against the constraints of the ``--only slack,electrical`` run on
+  it. With one port's budget raised by 50 ps in those constraints it fails
+  at -36.8 ps.
 * The skew across the hierarchy is 102.9 ps at SS: the earliest clock pin is
   the lockup latch ``scan_lockup_15_2`` (1,043.6 ps), the latest a staging
   macro of partition 2 (1,146.5 ps). The partition's latest sink lies 313.2
