@@ -113,6 +113,19 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   foreach item [share $bands $chain $chains] {
     lappend run [lindex $item 1]
   }
+  # a run of synchronizer first stages alone cannot end the chain at its port, so such runs go first
+  set leading {}
+  set trailing {}
+  foreach tail_run $tail_runs {
+    set end [lindex [settle_chain_end $tail_run $::env(SCAN_END_AVOID)] end]
+    if { $end != "" && [string match $::env(SCAN_END_AVOID) [$end getName]] } {
+      lappend leading $tail_run
+    } else {
+      lappend trailing $tail_run
+    }
+  }
+  set tail_runs [concat $leading $trailing]
+
   set rest {}
   set first [lindex [concat $run {*}$tail_runs] 0]
   if { $first != "" } {
