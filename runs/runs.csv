@@ -80,3 +80,4 @@ signoff-8,bce58f7,ime_channel,signoff,54266,8038.3,12.7,,9.0,,0,"layout of final
 final-11,e83d086,ime_channel,6_final,54195,8065.2,9.7,0,5.6,,0,"final-10 with the core M5 straps at offset 3.324 um; utilization 52.92%; skew 26.2/22.0 ps; SLVT 8.3%; scan 2 x 4,624 flops and reset pass"
 signoff-9,5cf72a6,ime_channel,signoff,54195,8008.2,9.7,,5.6,,0,"layout of final-11, whole run with --record: SIGNOFF PASS, 28 checks (slack 90 of 90, ir 0.348%/0.324%, power 50.94 mW, drc, lvs, equiv, rtl, bench, coverage, mutants, gatesim)"
 top-eco-10,0587c64,ime_top,eco,41734,,0.0,,6.0,,0,"top on final-11, synthesized again; worst setup 0 ps where a scan lockup latch borrows time; reg_clk long wires buffered after the tree (0.35 ns slew at SS before); ECO swaps 877 hold buffers to LVT (SLVT swaps at a 45 ps goal took the share to 37.4%; removing hold buffers left 14 hold ends short), sign-off slack 96 of 96 and electrical pass (--only); flat setup -24.7 ps at SS and hierarchy skew 102.9 ps at SS fail; SLVT 21.2%; scan, reset, MBIST (12,040 cycles) pass"
+ci-5,0587c64,ime_top,ci,,,,,,,,"fresh clone, empty HOME, PATH of the system folders only, at the lowest priority beside the top's whole sign-off: 10 of 10 steps passed in 28.5 minutes, the unit testbenches among them"
