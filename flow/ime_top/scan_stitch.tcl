@@ -85,6 +85,11 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   foreach root $tail_roots {
     set run [share [dict get $west_runs $root] $chain $chains]
     set half [expr {[llength $run] / 2}]
+    # a tail of synchronizer first stages alone would end the chain on one at its port, so it stays in the lead
+    set end [lindex [settle_chain_end [lrange $run $half end] $::env(SCAN_END_AVOID)] end]
+    if { $end != "" && [string match $::env(SCAN_END_AVOID) [$end getName]] } {
+      set half [llength $run]
+    }
     lappend lead_runs [lrange $run 0 [expr {$half - 1}]]
     lappend tail_runs [lrange $run $half end]
   }
@@ -113,19 +118,6 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   foreach item [share $bands $chain $chains] {
     lappend run [lindex $item 1]
   }
-  # a run of synchronizer first stages alone cannot end the chain at its port, so such runs go first
-  set leading {}
-  set trailing {}
-  foreach tail_run $tail_runs {
-    set end [lindex [settle_chain_end $tail_run $::env(SCAN_END_AVOID)] end]
-    if { $end != "" && [string match $::env(SCAN_END_AVOID) [$end getName]] } {
-      lappend leading $tail_run
-    } else {
-      lappend trailing $tail_run
-    }
-  }
-  set tail_runs [concat $leading $trailing]
-
   set rest {}
   set first [lindex [concat $run {*}$tail_runs] 0]
   if { $first != "" } {
