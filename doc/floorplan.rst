@@ -321,12 +321,16 @@ Top power grid
 
 Via arrays between M6 and M7 use a cut pitch of 0.34 x 0.08 um, and those
 between M7 and M8 and between M8 and M9 a pitch of 0.114 um, because the
-default arrays break the via spacing rules above M6. The bumps are 16 um
-pads on a 50 um grid, centred at 25 um plus multiples of 50 um, with VDD and
-VSS alternating in both directions. Only whole pads count, so the die takes
-29 columns and 2 rows, and each net has 29 bumps. Sign-off feeds each net at
-every M9 strap of that net under its pads, 68 points a net, which
-``scripts/bump_sources.py`` writes from the routed top into the sign-off
+default arrays break the via spacing rules above M6. The bumps are 16 um pads
+on a 50 um grid, with VDD and VSS alternating in both directions. Only whole
+pads count, so the die takes 29 columns and 2 rows, and each net has 29 bumps.
+The array is centred on the die, its first column 36.7 um from the west edge
+and its rows 37.6 um from the south and north edges. From the die's corner at
+25 um, as on the 1,449 um die, it left the east end 48 um past the last
+column, and partition 7 dropped 1.928% on VDD (run top-signoff-4); centred,
+the top of top-eco-11 dropped 1.716% on VDD and 1.815% on VSS. Sign-off feeds
+each net at every M9 strap of that net under its pads, 67 or 68 points a net,
+which ``scripts/bump_sources.py`` writes from the routed top into the sign-off
 configuration.
 
 The core grid stops 0.6 um short of each partition. Where its M6 strap ran

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Feed points of the top's supply nets under the bumps, for the sign-off configuration's [power] sources.
 
-Each bump is a square pad on the bump grid, VDD and VSS alternating in both directions, as in
-scripts/ir_estimate.tcl. A bump feeds every strap of its net on the top layer that lies under the pad,
+Each bump is a square pad on the bump grid, VDD and VSS alternating in both directions, the array centred
+on the die, as in scripts/ir_estimate.tcl. A bump feeds every strap of its net on the top layer that lies under the pad,
 so each gets one point at the bump's centre line. The output is TOML to paste into signoff/ime_top.toml.
 """
 import argparse
@@ -58,8 +58,8 @@ def main():
             for row in range(rows):
                 if (column + row) % 2 != parity:
                     continue
-                x = args.pitch / 2 + column * args.pitch
-                y = args.pitch / 2 + row * args.pitch
+                x = (width - (columns - 1) * args.pitch) / 2 + column * args.pitch
+                y = (height - (rows - 1) * args.pitch) / 2 + row * args.pitch
                 under = [s for s in found[net]
                          if s[0] >= x - args.size / 2 and s[1] <= x + args.size / 2 and s[2] <= y <= s[3]]
                 if not under:

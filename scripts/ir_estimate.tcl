@@ -55,7 +55,8 @@ puts [format "ir estimate: %d partitions at %.1f mW, top cells %.1f mW, total %.
 set die [$block getDieArea]
 set die_w [expr {[$die dx] / double($dbu)}]
 set die_h [expr {[$die dy] / double($dbu)}]
-# only whole pads count, so a row or column whose pads would overhang the die edge is left out
+# only whole pads count, so a row or column whose pads would overhang the die edge is left out,
+# and the array is centred on the die: with 29 columns on the 1,473 um die the east end lay 48 um past the last one
 set columns [expr {int(floor(($die_w - $bump_pitch / 2.0 - $bump_size / 2.0) / $bump_pitch)) + 1}]
 set rows [expr {int(floor(($die_h - $bump_pitch / 2.0 - $bump_size / 2.0) / $bump_pitch)) + 1}]
 set worst {}
@@ -66,8 +67,8 @@ foreach net {VDD VSS} volts [list $supply 0.0] parity {0 1} {
   for { set column 0 } { $column < $columns } { incr column } {
     for { set row 0 } { $row < $rows } { incr row } {
       if { ($column + $row) % 2 == $parity } {
-        set x [expr {$bump_pitch / 2.0 + $column * $bump_pitch}]
-        set y [expr {$bump_pitch / 2.0 + $row * $bump_pitch}]
+        set x [expr {($die_w - ($columns - 1) * $bump_pitch) / 2.0 + $column * $bump_pitch}]
+        set y [expr {($die_h - ($rows - 1) * $bump_pitch) / 2.0 + $row * $bump_pitch}]
         puts $sources "$x,$y,$bump_size,$volts"
         incr bumps
       }
