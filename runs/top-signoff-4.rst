@@ -36,7 +36,8 @@ signoff-9 passed.
 * mutants: 25 of 30 on the all-modules draw, the same five survivors as in
   top-signoff-3, on the pending row.
 * drc: the tool row was tried again. The markers are the same kind, now
-  9,695 over the nested macros of the wider partitions (7,334 before);
-  ``make check-drc-nested-ime_top`` was not run on this layout.
+  9,695 over the nested macros of the wider partitions (7,334 before).
+  ``make check-drc-nested-ime_top`` finds all of them inside the nested
+  macros' M4 pins, and fails with one marker moved 60 um east.
 
 No whole sign-off of top-eco-11 was made in this session.
