@@ -56,7 +56,7 @@ foreach item $parasitics {
   }
 }
 
-# the layouts carry their trees, so the port budgets count from the registers' mean arrival
+# the layouts carry their trees; the port budgets count from the reference registers named in the constraints
 set ::clock_tree_built 1
 # sign-off writes its effective constraints in ns, and the kit's libraries count in ps
 if { [info exists ::env(CHECK_SDC_NS)] } {

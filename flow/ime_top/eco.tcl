@@ -32,9 +32,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 global_route -start_incremental
 repair_design -slew_margin 30 -cap_margin 30 -max_wire_length $::env(TOP_MAX_WIRE_LENGTH)
 # setup first, then hold with setup kept 10 ps clear: hold buffers alone had left 68 data ends and 5 outputs
-# a few ps short at SS once extracted (run top-eco-7). Setup repair aims past that margin (ECO_SETUP_MARGIN), since
-# flat timing read a port path into a partition 15 ps worse than the partition's view did (trial outline-2:
-# host_req_data[531] +8.7 ps by the view, -6.1 ps flat)
+# a few ps short at SS once extracted (run top-eco-7). Setup repair aims past that margin (ECO_SETUP_MARGIN, 20 ps),
+# set when flat timing read port paths into the partitions 15 ps worse than their views (trial outline-2); most of
+# such a gap came from the flat check's own reference register (run top-eco-10), and a margin of 45 ps changed nothing
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.010 -max_buffer_percent 50 -verbose
 # narrow windows: hold buffers to the low threshold voltage, then buffers ahead of the ends still short of hold

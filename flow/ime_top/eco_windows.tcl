@@ -7,7 +7,6 @@
 # keeps placement and wires. Super-low cells would gain more, but they count against the top's SLVT share (32%),
 # which 6,760 such swaps took to 37.4% (run top-eco-10). Ends that then miss hold get buffers of pad_cell ahead of
 # them while their setup slack, the worst over the corners, stays at or above min_setup.
-# Slacks from find_timing_paths are in seconds, from get_property in the user's ns.
 
 proc eco_low_vt_twin { master } {
   if { ![regexp {^(BUF|HB)} $master] || ![regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} twin] } {

@@ -47,7 +47,7 @@ set suffix [string range $sample [string first _ASAP7 $sample] end]
 # the west block's run on the bands' clock comes first, then half of its runs on other clocks, and the other half after the band run
 set band_clock [expr {$bands == {} ? "" : [clock_root [lindex [lindex $bands 0] 1]]}]
 set roots [lsort [dict keys $west]]
-set lead_roots [lsearch -all -inline -exact $roots $band_clock]
+set head_roots [lsearch -all -inline -exact $roots $band_clock]
 set tail_roots [lsearch -all -inline -not -exact $roots $band_clock]
 set west_runs {}
 foreach root $roots {
@@ -77,25 +77,26 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   set latches 0
 
   # west block runs ahead of the partition
-  set lead_runs {}
+  set head_runs {}
   set tail_runs {}
-  foreach root $lead_roots {
-    lappend lead_runs [share [dict get $west_runs $root] $chain $chains]
+  foreach root $head_roots {
+    lappend head_runs [share [dict get $west_runs $root] $chain $chains]
   }
   foreach root $tail_roots {
     set run [share [dict get $west_runs $root] $chain $chains]
     set half [expr {[llength $run] / 2}]
-    # a tail of synchronizer first stages alone would end the chain on one at its port, so it stays in the lead
+    # a tail of synchronizer first stages alone would end the chain on one at its port,
+    # so it joins the half ahead of the partition
     set end [lindex [settle_chain_end [lrange $run $half end] $::env(SCAN_END_AVOID)] end]
     if { $end != "" && [string match $::env(SCAN_END_AVOID) [$end getName]] } {
       set half [llength $run]
     }
-    lappend lead_runs [lrange $run 0 [expr {$half - 1}]]
+    lappend head_runs [lrange $run 0 [expr {$half - 1}]]
     lappend tail_runs [lrange $run $half end]
   }
   set head {}
   set previous ""
-  foreach run $lead_runs {
+  foreach run $head_runs {
     append_run $block $suffix $chain head previous latches $run
   }
   set tail [connect_series $block $head [port_net $block "scan_in\[$chain\]"]]
