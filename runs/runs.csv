@@ -81,5 +81,5 @@ final-11,e83d086,ime_channel,6_final,54195,8065.2,9.7,0,5.6,,0,"final-10 with th
 signoff-9,5cf72a6,ime_channel,signoff,54195,8008.2,9.7,,5.6,,0,"layout of final-11, whole run with --record: SIGNOFF PASS, 28 checks (slack 90 of 90, ir 0.348%/0.324%, power 50.94 mW, drc, lvs, equiv, rtl, bench, coverage, mutants, gatesim)"
 top-eco-10,0587c64,ime_top,eco,41734,,0.0,,6.0,,0,"top on final-11, synthesized again; worst setup 0 ps where a scan lockup latch borrows time; reg_clk long wires buffered after the tree (0.35 ns slew at SS before); ECO swaps 877 hold buffers to LVT (SLVT swaps at a 45 ps goal took the share to 37.4%; removing hold buffers left 14 hold ends short), sign-off slack 96 of 96 and electrical pass (--only); flat setup -24.7 ps at SS and hierarchy skew 102.9 ps at SS fail; SLVT 21.2%; scan, reset, MBIST (12,040 cycles) pass"
 ci-5,0587c64,ime_top,ci,,,,,,,,"fresh clone, empty HOME, PATH of the system folders only, at the lowest priority beside the top's whole sign-off: 10 of 10 steps passed in 28.5 minutes, the unit testbenches among them"
-top-eco-11,d2cb6ef,ime_top,eco,44096,,0.0,,5.0,,0,"top-eco-10's flow with the scan stitch keeping an end half of synchronizer first stages in the lead half, built in a separate checkout: crossings 19 of 19, slack 96 of 96 and electrical pass (--only); flat timing against sign-off's budgets -6.1 ps at SS (host_req_write[3] into channel 3) and hierarchy skew 115.1/88.9 ps fail; SLVT 25.3%; scan, reset, MBIST pass; no whole sign-off"
+top-eco-11,d2cb6ef,ime_top,eco,44096,,0.0,,5.0,,0,"top-eco-10's flow with the scan stitch keeping an end half of synchronizer first stages ahead of the partition, built in a separate checkout: crossings 19 of 19, slack 96 of 96 and electrical pass (--only); flat timing against sign-off's budgets -6.1 ps at SS (host_req_write[3] into channel 3) and hierarchy skew 115.1/88.9 ps fail; SLVT 25.3%; scan, reset, MBIST pass; no whole sign-off"
 top-signoff-4,0587c64,ime_top,signoff,41734,4240.6,0.0,,6.0,,9695,"layout of top-eco-10 with the partition of final-11, whole run with --record: SIGNOFF FAIL, 25 pass (slack 96 of 96, electrical, equiv, rtl, lvs, clocks, bench, coverage, gatesim 24 of 24, power 413.5 mW, levels); failed crossings (chain 5 ends on a synchronizer's first stage) and ir (1.928% VDD at partition 7); open mutants 25 of 30 and drc (9,695 M4.W.3 over the nested macros, tool row)"

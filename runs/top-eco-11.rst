@@ -16,7 +16,7 @@ was the three first stages of ``u_csr_if.u_sync_to_reg``, and the stitch moves
 an avoided flop away from a run's end only where the run holds another flop.
 A first fix reordered the tail runs, which does nothing where a chain has
 only one; the top built with it ended chain 5 on the same flop. The stitch
-now keeps an end half made only of first stages in the lead half
+now puts an end half made only of first stages ahead of the partition
 (``flow/ime_top/scan_stitch.tcl``, commit d2cb6ef), and no chain ends on a
 synchronizer. Chain 5 has 137 top flops and three lockup latches in place of
 four.
