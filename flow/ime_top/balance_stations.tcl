@@ -5,7 +5,9 @@
 # (run top-eco-12; station 5 was 20 ps early in top-eco-11).
 # The count of delay buffers is rounded up, so that a station ends no earlier than the west block, and the chain's
 # buffers then take, last first, the threshold voltage (TRUNK_TRIM_BUFFERS) that comes nearest the mean, until
-# the station is within 1 ps of it.
+# the station is within 1 ps of it. On extracted parasitics, the trunk's repeaters are first trimmed by threshold
+# flavour so that the partitions' pins meet, and early scan lockup latches of the core clock and of reg_clk are
+# lifted with delay buffers of their own at the end.
 set block [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster $::env(TRUNK_DELAY_BUFFER)]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -29,9 +31,10 @@ proc station_of { name } {
   return ""
 }
 
-# mean arrival of the core clock's registers, by instance name
-proc group_means {} {
-  set sums [dict create]
+# the core clock's edge-triggered register pins by group (a station's index, or west), by instance name;
+# the tree's registers stay the same while the chains change, so the grouping is made once
+proc group_pins {} {
+  set groups [dict create]
   foreach pin [all_registers -clock_pins -clock clk -edge_triggered] {
     set name [get_full_name [get_cells -of_objects $pin]]
     set group [station_of $name]
@@ -43,12 +46,24 @@ proc group_means {} {
       }
     }
     if { $group ne "" } {
-      dict lappend sums $group [get_property $pin arrival_max_rise]
+      dict lappend groups $group $pin
     }
   }
+  return $groups
+}
+
+proc mean_arrival { pins } {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc group_means {} {
   set means [dict create]
-  dict for {group values} $sums {
-    dict set means $group [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  dict for {group pins} $::balance_groups {
+    dict set means $group [mean_arrival $pins]
   }
   return $means
 }
@@ -98,6 +113,40 @@ proc find_station_leaves { block } {
   return $list
 }
 
+# delay buffers in series, one for each name, from the net input to the net output (a new net when output is
+# NULL), placed dx apart from (x, y) and joined to the group given; the nets between them are named after the
+# buffer that drives each. Serves the stations' chains and the lockup latches' buffers alike.
+proc clock_net { block name } {
+  set net [odb::dbNet_create $block $name]
+  if { $net == "NULL" } {
+    utl::error FLW 66 "a net $name is already there"
+  }
+  $net setSigType CLOCK
+  return $net
+}
+
+proc delay_chain { block master names input output x y dx group } {
+  set net $input
+  set index 0
+  foreach name $names {
+    incr index
+    set inst [odb::dbInst_create $block $master $name]
+    [$inst findITerm A] connect $net
+    if { $index < [llength $names] || $output == "NULL" } {
+      set net [clock_net $block "${name}_out"]
+    } else {
+      set net $output
+    }
+    [$inst findITerm Y] connect $net
+    $inst setLocation [expr {$x + $index * $dx}] $y
+    $inst setPlacementStatus PLACED
+    if { $group != "NULL" } {
+      $group addInst $inst
+    }
+  }
+  return $net
+}
+
 if { ![info exists ::clock_leaves] } {
   set ::clock_leaves [find_station_leaves $block]
 }
@@ -105,6 +154,103 @@ if { ![info exists ::clock_leaves] } {
 if { $::balance_on_estimates } {
   estimate_parasitics -placement
 }
+
+# On extracted parasitics the trunk's west half is slower than its east half: the band west of the balance point
+# carries the entry, the west branch and the west block's wires to every partition, and its trunk nets carry about
+# 0.006 pF of coupling where the east half's carry 0.004 pF, so that channels 0 and 1 reached their pins 22 ps after
+# channel 7 at SS (run top-eco-13). On extracted parasitics only, at each split of the trunk from the root down, the
+# run of the half whose partition pins arrive later on average has its repeaters, last first, take the threshold
+# flavour (TRUNK_TRIM_REPEATERS) that brings that half's mean nearest the other's, until within 1 ps. The stations
+# are balanced after it, since their leaves hang on the trunk.
+proc trunk_pin_groups { block } {
+  set pins [dict create]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] ne "ime_channel" } {
+      continue
+    }
+    set driver [driver_of [[$inst findITerm clk] getNet]]
+    if { $driver == "NULL" || ![regexp {^(clock_trunk[we]*)_[0-9]+$} [$driver getName] -> leaf] } {
+      utl::error FLW 67 "the clock pin of [$inst getName] is not driven by a trunk repeater"
+    }
+    dict lappend pins $leaf [get_pins "[$inst getName]/clk"]
+  }
+  return $pins
+}
+
+proc pins_below { pins node } {
+  set below {}
+  dict for {leaf list} $pins {
+    if { [string first $node $leaf] == 0 } {
+      lappend below {*}$list
+    }
+  }
+  return $below
+}
+
+proc trim_trunk { block pins node masters } {
+  set west "${node}w"
+  set east "${node}e"
+  if { [$block findInst "${west}_1"] == "NULL" || [$block findInst "${east}_1"] == "NULL" } {
+    return
+  }
+  set west_pins [pins_below $pins $west]
+  set east_pins [pins_below $pins $east]
+  set west_mean [mean_arrival $west_pins]
+  set east_mean [mean_arrival $east_pins]
+  if { $west_mean > $east_mean } {
+    lassign [list $west $west_pins $east_pins] slow slow_pins fast_pins
+  } else {
+    lassign [list $east $east_pins $west_pins] slow slow_pins fast_pins
+  }
+  set run {}
+  for { set index 1 } { [$block findInst "${slow}_$index"] != "NULL" } { incr index } {
+    set run [linsert $run 0 [$block findInst "${slow}_$index"]]
+  }
+  set error [expr {abs($west_mean - $east_mean)}]
+  set swapped 0
+  foreach inst $run {
+    if { $error < 1.0 } {
+      break
+    }
+    set best ""
+    foreach master $masters {
+      $inst swapMaster $master
+      set trial [expr {abs([mean_arrival $slow_pins] - [mean_arrival $fast_pins])}]
+      if { $best eq "" || $trial < [lindex $best 0] - 0.05 } {
+        set best [list $trial $master]
+      }
+    }
+    $inst swapMaster [lindex $best 1]
+    set error [lindex $best 0]
+    if { [[$inst getMaster] getName] ne [[lindex $masters 0] getName] } {
+      incr swapped
+    }
+  }
+  puts [format "trunk split %s: west mean %.1f, east mean %.1f, %s trimmed, %d repeaters swapped, %.1f apart after" \
+    $node $west_mean $east_mean $slow $swapped $error]
+  trim_trunk $block $pins $west $masters
+  trim_trunk $block $pins $east $masters
+}
+
+if { !$::balance_on_estimates } {
+  set repeater_masters {}
+  foreach name $::env(TRUNK_TRIM_REPEATERS) {
+    set master [[ord::get_db] findMaster $name]
+    if { $master == "NULL" } {
+      utl::error FLW 68 "no trunk repeater $name"
+    }
+    lappend repeater_masters $master
+  }
+  set trunk_pins [trunk_pin_groups $block]
+  trim_trunk $block $trunk_pins clock_trunk $repeater_masters
+  dict for {leaf list} $trunk_pins {
+    foreach pin $list {
+      puts [format "partition pin %s: %.1f" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+    }
+  }
+}
+
+set ::balance_groups [group_pins]
 set means [group_means]
 if { ![dict exists $means west] } {
   utl::error FLW 61 "no west block registers on clk"
@@ -128,28 +274,17 @@ for { set station 0 } { $station < [llength $::clock_leaves] } { incr station } 
   puts [format "station %d: mean %.1f, %d delay buffers, change %+d" $station $mean $count $change]
 
   if { $change > 0 } {
-    # new buffers between the last one and the tree
+    # new buffers between the last one and the tree, which keeps the leaf net
     set output [$driver findITerm Y]
     $output disconnect
-    lassign [$driver getLocation] x y
+    set names {}
     for { set index 1 } { $index <= $change } { incr index } {
-      set name "${prefix}_delay[expr {$count + $index}]"
-      set inst [odb::dbInst_create $block $delay_master $name]
-      set input [odb::dbNet_create $block "${name}_in"]
-      $input setSigType CLOCK
-      if { $index == 1 } {
-        $output connect $input
-      } else {
-        [[$block findInst "${prefix}_delay[expr {$count + $index - 1}]"] findITerm Y] connect $input
-      }
-      [$inst findITerm A] connect $input
-      $inst setLocation [expr {$x + $index * 2 * $site_width}] $y
-      $inst setPlacementStatus PLACED
-      if { [$driver getGroup] != "NULL" } {
-        [$driver getGroup] addInst $inst
-      }
+      lappend names "${prefix}_delay[expr {$count + $index}]"
     }
-    [$inst findITerm Y] connect $leaf
+    set feed [clock_net $block "[$driver getName]_out"]
+    $output connect $feed
+    lassign [$driver getLocation] x y
+    delay_chain $block $delay_master $names $feed $leaf $x $y [expr {2 * $site_width}] [$driver getGroup]
   } elseif { $change < 0 } {
     # the last buffers of the chain are taken out, down to the sibling at most
     set keep [expr {max(0, $count + $change)}]
@@ -189,7 +324,7 @@ foreach chain $chains {
     set best ""
     foreach master $trim_masters {
       $inst swapMaster $master
-      set error [expr {abs([dict get [group_means] $station] - $target)}]
+      set error [expr {abs([mean_arrival [dict get $::balance_groups $station]] - $target)}]
       if { $best eq "" || $error < [lindex $best 0] - 0.05 } {
         set best [list $error $master]
       }
@@ -201,42 +336,46 @@ foreach chain $chains {
   }
 }
 # a scan lockup latch on a station's tree can sit on a lightly loaded leaf: on extracted parasitics one read 21 ps
-# before its station's mean, the earliest core clock pin of the hierarchy (run top-eco-12). On extracted parasitics
-# only, each lockup latch on the core clock that is early by more than half a delay buffer gets delay buffers of
-# its own ahead of its clock pin, as many as bring it nearest the west block's mean.
+# before its station's mean, the earliest core clock pin of the hierarchy (run top-eco-12). The reg_clk tree's
+# lockup latches spread from 82 ps before its registers' mean to 40 ps after it at SS, 124 ps in all, the figure
+# clock_skew_ns of run top-signoff-5. On extracted parasitics only, each lockup latch that is early by more than
+# half a delay buffer gets delay buffers of its own ahead of its clock pin, as many as bring it nearest its
+# clock's mean: the west block's for the core clock, that of reg_clk's edge-triggered registers for reg_clk.
 if { !$::balance_on_estimates } {
+  set reg_pins [all_registers -clock_pins -clock reg_clk -edge_triggered]
+  if { [llength $reg_pins] == 0 } {
+    utl::error FLW 65 "no edge-triggered registers on reg_clk"
+  }
   set lifted 0
-  foreach pin [all_registers -clock_pins -clock clk -level_sensitive] {
-    set name [get_full_name [get_cells -of_objects $pin]]
-    if { ![string match scan_lockup_* $name] } {
-      continue
+  foreach {clock clock_target} [list clk $target reg_clk [mean_arrival $reg_pins]] {
+    puts [format "lockup latches of %s: target %.1f" $clock $clock_target]
+    foreach pin [all_registers -clock_pins -clock $clock -level_sensitive] {
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if { ![string match scan_lockup_* $name] } {
+        continue
+      }
+      set count [expr {int(round(($clock_target - [get_property $pin arrival_max_rise]) / $step))}]
+      if { $count <= 0 } {
+        continue
+      }
+      # the lockup latches are held against repair; the hold is lifted while their clock pins move
+      set latch [$block findInst $name]
+      set held [$latch isDoNotTouch]
+      $latch setDoNotTouch 0
+      set clock_pin [$latch findITerm CLK]
+      set net [$clock_pin getNet]
+      $clock_pin disconnect
+      lappend ::balance_rerouted $net
+      set names {}
+      for { set index 1 } { $index <= $count } { incr index } {
+        lappend names "${name}_clk_delay$index"
+      }
+      lassign [$latch getLocation] x y
+      $clock_pin connect [delay_chain $block $delay_master $names $net NULL $x $y [expr {-2 * $site_width}] NULL]
+      $latch setDoNotTouch $held
+      puts [format "lockup %s (%s): %d delay buffers ahead of its clock pin" $name $clock $count]
+      incr lifted
     }
-    set count [expr {int(round(($target - [get_property $pin arrival_max_rise]) / $step))}]
-    if { $count <= 0 } {
-      continue
-    }
-    # the lockup latches are held against repair; the hold is lifted while their clock pins move
-    set latch [$block findInst $name]
-    set held [$latch isDoNotTouch]
-    $latch setDoNotTouch 0
-    set clock_pin [$latch findITerm CLK]
-    set net [$clock_pin getNet]
-    $clock_pin disconnect
-    lappend ::balance_rerouted $net
-    lassign [$latch getLocation] x y
-    for { set index 1 } { $index <= $count } { incr index } {
-      set inst [odb::dbInst_create $block $delay_master "${name}_clk_delay$index"]
-      [$inst findITerm A] connect $net
-      set net [odb::dbNet_create $block "${name}_clk_delay${index}_out"]
-      $net setSigType CLOCK
-      [$inst findITerm Y] connect $net
-      $inst setLocation [expr {$x - $index * 2 * $site_width}] $y
-      $inst setPlacementStatus PLACED
-    }
-    $clock_pin connect $net
-    $latch setDoNotTouch $held
-    puts [format "lockup %s: %d delay buffers ahead of its clock pin" $name $count]
-    incr lifted
   }
   puts "lockup latches given delay buffers: $lifted"
 }

@@ -91,6 +91,8 @@ export TRUNK_STATION_DELAYS = 3 4 5 3 7 7 7 7
 export TRUNK_WEST_DELAY = 2
 # flavours that the station balance tries on the delay buffers of each chain, slowest first
 export TRUNK_TRIM_BUFFERS = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+# flavours that the ECO tries on the trunk's repeaters, at each split on the later half, slowest first
+export TRUNK_TRIM_REPEATERS = BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL
 export CTS_BUF_CELL = BUFx4_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
