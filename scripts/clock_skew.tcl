@@ -102,12 +102,17 @@ if { [llength $pins] == 0 } {
 set earliest ""
 set latest ""
 set unknown 0
+# the edge that the clock's rising source edge makes at each pin: the pin's falling edge where the tree inverts,
+# as for the test clock's output register, which reads half a period late on its rising edge. The edge from the
+# source's fall comes half a period after the other, so the earlier of the two is taken.
 foreach pin $pins {
-  set arrival [get_property $pin arrival_max_rise]
-  if { ![string is double -strict $arrival] || abs($arrival) > 1e20 } {
+  set rise [get_property $pin arrival_max_rise]
+  set fall [get_property $pin arrival_max_fall]
+  if { ![string is double -strict $rise] || abs($rise) > 1e20 || ![string is double -strict $fall] || abs($fall) > 1e20 } {
     incr unknown
     continue
   }
+  set arrival [expr {min($rise, $fall)}]
   if { $earliest eq "" || $arrival < [lindex $earliest 0] } {
     set earliest [list $arrival [get_full_name $pin]]
   }
