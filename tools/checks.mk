@@ -112,18 +112,23 @@ no_empty_match = ! grep -E "STA-[0-9]+\].*(not found|does nothing)"
 skew_budget_ime_channel := 80
 skew_budget_ime_top := 100
 skew_exclude_ime_top := ime_channel
+# the register and test clocks run at the top only, so the top's own trees are theirs through the hierarchy
+skew_clocks_ime_channel := clk
+skew_clocks_ime_top := clk reg_clk tck
 
 # clock skew of one level from its own layout, with ideal clocks and no parasitics until it is routed
 $(addprefix check-skew-,$(LEVELS)): check-skew-%:
 	mkdir -p $(CHECK_DIR)/$*
 	rm -f $(CHECK_DIR)/$*/skew.log
 	$(if $(ROUTED_$*),$(call same_layout,$*))
-	$(foreach corner,$(SKEW_CORNERS),CHECK_DB=$(call check_db,$*) CHECK_CORNER=$(corner) SKEW_BUDGET_PS=$(skew_budget_$*) \
+	$(foreach corner,$(SKEW_CORNERS),$(foreach clock,$(skew_clocks_$*),CHECK_DB=$(call check_db,$*) CHECK_CORNER=$(corner) \
+		CHECK_CLOCK=$(clock) SKEW_BUDGET_PS=$(skew_budget_$*) \
 		CHECK_LIBS="$(call corner_libs,$(corner)) $(if $(filter ime_top,$*),$(CHANNEL_VIEW_LIB_$(corner)))" \
 		CHECK_SDC=constraints/$*/func.sdc CHECK_EXCLUDE_CELLS="$(skew_exclude_$*)" \
 		$(if $(ROUTED_$*),CHECK_SPEF=$(call check_spef,$*,$(corner)),CHECK_IDEAL=1) \
-		$(LAYPNR) -exit scripts/clock_skew.tcl >> $(CHECK_DIR)/$*/skew.log 2>&1 || status=1;) \
-	grep -h "clock skew\|FAIL\|clock pins" $(CHECK_DIR)/$*/skew.log; test -z "$$status" && $(no_empty_match) $(CHECK_DIR)/$*/skew.log && test $$(grep -c "^pass: clock skew" $(CHECK_DIR)/$*/skew.log) -eq $(words $(SKEW_CORNERS))
+		$(LAYPNR) -exit scripts/clock_skew.tcl >> $(CHECK_DIR)/$*/skew.log 2>&1 || status=1;)) \
+	grep -h "clock skew\|FAIL\|clock pins" $(CHECK_DIR)/$*/skew.log; test -z "$$status" && $(no_empty_match) $(CHECK_DIR)/$*/skew.log && \
+		test $$(grep -c "^pass: clock skew" $(CHECK_DIR)/$*/skew.log) -eq $(words $(foreach corner,$(SKEW_CORNERS),$(skew_clocks_$*)))
 
 # the top and every partition from netlists and parasitics
 flat_netlists = $(CHECK_DIR)/ime_top/layout.v $(CHECK_DIR)/ime_channel/layout.v
