@@ -389,7 +389,28 @@ layers. Laid in row 12 beside the trunk's west half for 600 um, the west
 half's nets carried more coupling than the east half's, and channels 0 to 3
 lay 22 ps after 4 to 7 (run top-eco-11). With the branch moved and the rule
 in place the gap stayed (22 ps in top-eco-12); the trunk as a whole got
-about 14 ps faster.
+about 14 ps faster. In the routed trunk the rule's extra width does not
+appear: the router lays the trunk's M6 runs at the default width.
+
+The band west of the balance point carries the entry from the port, the
+matched branch and the west block's wires to every partition. On sign-off's
+extraction of trial top-entry-1 the trunk's first three west nets carry
+0.0056 to 0.0064 pF of coupling against 0.0039 to 0.0042 pF for their east
+twins, and each west repeater stage is 2 to 6 ps slower than its twin at SS.
+On top-eco-13's base layout the
+entry's run over 423 to 506 um held the M6 tracks of the trunk's row, so
+``clock_trunkw_2_clk`` ran 71 of its 91 um on M4. With the entry moved to a
+row of its own (row 4, trial top-entry-1) the trunk's west half ran on M6
+throughout, but the entry reached the balance point 26.6 ps later and the
+pins' gap grew from 22.5 to 30.1 ps, so the entry stays in row 12. The ECO
+now trims the trunk instead, on sign-off's extraction: at each split, from
+the root down, the repeaters of the later half take, last first, the
+regular, low or super-low threshold ``BUFx12f`` that brings that half's
+mean pin arrival nearest the other's. One ``BUFx12f`` of the low threshold
+(``clock_trunkw_4``, 14 ps at SS) brought the pins from 861.2 to 884.0 ps
+to 861.2 to 869.8 ps at SS in top-eco-14; one flavour step on one repeater
+is 13 to 25 ps at SS, so the 6 ps left between channels 0 and 1 and
+channels 2 and 3 stays.
 
 The last repeater of each branch drives only its partition's pin. A sibling
 buffer on the same input drives the tree of the station next to the pin, so
@@ -415,12 +436,23 @@ way, before its timing repair. On that extraction a scan lockup latch on a
 station's tree was the earliest core clock pin of the hierarchy, up to 21 ps
 before its station's mean; each lockup latch on the core clock that is more
 than half a ``BUFx2`` early gets delay buffers of its own ahead of its clock
-pin (11 of the 16 got one in top-eco-13).
+pin (11 of the 16 got one in top-eco-13 and top-eco-14).
 
 ``reg_clk`` reaches its registers in the west block and the scan lockups on
 ``reg_clk`` along the strip, so its tree is about 1.1 ns deep at SS. It is
 kept as one tree, because a separate branch for the lockups put them 1.05 ns
-after the registers they shift to.
+after the registers they shift to. On sign-off's extraction of top-eco-13 its
+lockup latches spread from 82 ps before its registers' mean to 40 ps after
+it, 124 ps in all at SS: sign-off's unjudged figure ``clock_skew_ns`` of
+top-signoff-5, and a miss of the 100 ps skew budget that the project's skew
+check, which then measured the core clock only, did not see. The check now
+measures ``clk``, ``reg_clk`` and ``tck`` at the top, and the ECO gives each
+``reg_clk`` lockup latch that is more than half a ``BUFx2`` before the mean
+of ``reg_clk``'s registers delay buffers of its own, as for the core clock
+(29 of 47 in top-eco-14, up to four each). Late ones are not advanced: on
+sign-off's ``--only`` run of top-eco-14 the latest lies 31 ps after the mean
+of ``reg_clk``'s registers at SS and 58 ps at FF, where the latches were
+less early and their buffers overshoot.
 
 The skew budget is 80 ps inside a partition and 100 ps across the hierarchy.
 The project's checks read each level's layout with sign-off's own extraction
@@ -429,26 +461,32 @@ of each corner, from a sign-off run that read the same layout.
 .. list-table::
    :header-rows: 1
 
-   * - Core clock arrivals (partition final-11, top top-eco-13)
+   * - Clock arrivals (partition final-11, top top-eco-14)
      - SS
      - FF
-   * - inside the partition, alone
+   * - core clock inside the partition, alone
      - 26.8 ps
      - 22.9 ps
-   * - the top's own registers and lockups
-     - 25.9 ps
-     - 21.0 ps
-   * - across the hierarchy, all eight partitions with parasitics
-     - 84.4 ps
-     - 72.8 ps
+   * - core clock, the top's own registers and lockups
+     - 26.1 ps
+     - 22.4 ps
+   * - ``reg_clk``, registers and lockups (top only)
+     - 48.9 ps
+     - 41.6 ps
+   * - ``tck`` (top only)
+     - 7.2 ps
+     - 5.7 ps
+   * - core clock across the hierarchy, all eight partitions with parasitics
+     - 68.8 ps
+     - 66.7 ps
 
-Across the hierarchy the earliest clock pin at SS is a register of station 0
-(1,096.5 ps) and the latest a staging macro of partition 1 (1,180.9 ps). The
-partitions' pins still differ: on the trunk's west half one run goes 71 um on
-M4 and the band carries more of the spine's wires, so channels 0 and 1 lie
-about 20 ps after channels 4 to 7 (top-eco-12). On top-eco-11, read with the
-flow's own extraction, the measure was 115.1 ps at SS; read with sign-off's,
-120.5 ps. On the layouts of final-10 and top-eco-9 it was 67.7 ps (flow's
+Across the hierarchy the earliest core clock pin at SS is a register of
+station 2 (1,096.5 ps) and the latest a staging macro of partition 1
+(1,165.3 ps). On top-eco-13, before the trunk's trim, the latest was the same
+macro at 1,180.9 ps and the measure 84.4 ps at SS and 72.8 ps at FF. The
+``reg_clk`` measure of top-eco-13, read alike, was 130.5 ps at SS. On
+top-eco-11, read with the flow's own extraction, the core clock's measure
+was 115.1 ps at SS; read with sign-off's, 120.5 ps. On the layouts of final-10 and top-eco-9 it was 67.7 ps (flow's
 extraction). With the partition's tree at a skew target of 60 ps on the
 171.5 um outline, the partition's own skew was 38.7 ps and the skew across
 the hierarchy 121.1 ps at SS (trial outline-1, first try), so the partition's
