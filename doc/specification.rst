@@ -292,7 +292,9 @@ length and repeater spacing runs back to the west block, so that the
 partitions and the top's own registers see equal insertion delay at SS and
 at FF. A west block clocked straight from the pin would run about 70 ps
 early at FF against a trunk padded to match at SS. Skew is limited to 80 ps
-inside a partition and 100 ps across the hierarchy. Clock gates are few and
+inside a partition and 100 ps across the hierarchy, for every clock and
+counting scan lockup latches; ``reg_clk`` and ``tck`` run at the top only,
+so the top's own trees are theirs across the hierarchy. Clock gates are few and
 coarse, one for a major unit at most, so that gated branches can be balanced.
 
 Power
