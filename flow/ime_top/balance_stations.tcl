@@ -156,11 +156,11 @@ if { $::balance_on_estimates } {
 }
 
 # On extracted parasitics the trunk's west half is slower than its east half: the band west of the balance point
-# carries the entry, the west branch and the west block's wires to every partition, and its trunk nets carry about
-# 0.006 pF of coupling where the east half's carry 0.004 pF, so that channels 0 and 1 reached their pins 22 ps after
-# channel 7 at SS (run top-eco-13). On extracted parasitics only, at each split of the trunk from the root down, the
-# run of the half whose partition pins arrive later on average has its repeaters, last first, take the threshold
-# flavour (TRUNK_TRIM_REPEATERS) that brings that half's mean nearest the other's, until within 1 ps. The stations
+# carries the entry, the west branch and the west block's wires to every partition; its first trunk nets carry about
+# 0.006 pF of coupling where the east half's carry 0.004 pF (trial top-entry-1), and channels 0 and 1 reached their
+# pins 22 ps after channel 7 at SS (run top-eco-13). On extracted parasitics only, at each split of the trunk from the
+# root down, the run of the half whose partition pins arrive later on average has its repeaters, last first, take the
+# threshold flavour (TRUNK_TRIM_REPEATERS) that brings that half's mean nearest the other's, until within 1 ps. The stations
 # are balanced after it, since their leaves hang on the trunk.
 proc trunk_pin_groups { block } {
   set pins [dict create]
