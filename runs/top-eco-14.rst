@@ -101,7 +101,12 @@ rerouted, with no routing violation left.
      - pass
 
 The ``--only`` run is ``build/signoff-only/ime_top14``; the project's checks
-read it (``TOP_SIGNOFF_DIR`` and ``FLAT_SDC_DIR``).
+read it (``TOP_SIGNOFF_DIR`` and ``FLAT_SDC_DIR``). The ECO's first build
+took its base sign-off run from top-eco-13's, since the base layout was the
+same file; ``make eco-ime_top`` from an empty ``build/ime_top/eco`` then ran
+that sign-off again and rebuilt the same ``eco.sdc`` and the same
+``6_final.def``, ``6_final.v`` and ``6_final.odb`` (SHA-256 compared), which
+top-signoff-6 signed.
 
 The trim moves the pins of channels 0 to 3 about 14 ps earlier, so the
 top's paths into those partitions lose that much setup. The ECO's setup
