@@ -113,9 +113,7 @@ proc find_station_leaves { block } {
   return $list
 }
 
-# delay buffers in series, one for each name, from the net input to the net output (a new net when output is
-# NULL), placed dx apart from (x, y) and joined to the group given; the nets between them are named after the
-# buffer that drives each. Serves the stations' chains and the lockup latches' buffers alike.
+# a new clock net, whose name must be free
 proc clock_net { block name } {
   set net [odb::dbNet_create $block $name]
   if { $net == "NULL" } {
@@ -125,6 +123,9 @@ proc clock_net { block name } {
   return $net
 }
 
+# delay buffers in series, one for each name, from the net input to the net output (a new net when output is
+# NULL), placed dx apart from (x, y) and joined to the group given; the nets between them are named after the
+# buffer that drives each. Serves the stations' chains and the lockup latches' buffers alike.
 proc delay_chain { block master names input output x y dx group } {
   set net $input
   set index 0
