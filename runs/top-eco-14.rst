@@ -100,6 +100,11 @@ rerouted, with no routing violation left.
      - pass
      - pass
 
+On top-signoff-6's extraction of this layout the stations' mean register
+arrivals lie 1.3 ps before to 7.0 ps after the west block's at SS (station 0
+latest), where the ECO's own reading after its balance, with its new nets
+unextracted, was 0.9 ps before to 2.0 ps after.
+
 The ``--only`` run is ``build/signoff-only/ime_top14``; the project's checks
 read it (``TOP_SIGNOFF_DIR`` and ``FLAT_SDC_DIR``). The ECO's first build
 took its base sign-off run from top-eco-13's, since the base layout was the
