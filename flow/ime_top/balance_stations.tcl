@@ -163,6 +163,42 @@ if { $::balance_on_estimates } {
 # root down, the run of the half whose partition pins arrive later on average has its repeaters, last first, take the
 # threshold flavour (TRUNK_TRIM_REPEATERS) that brings that half's mean nearest the other's, until within 1 ps. The stations
 # are balanced after it, since their leaves hang on the trunk.
+# the masters named in a list of the environment, which must all be in the libraries
+proc masters_of { variable code } {
+  set masters {}
+  foreach name $::env($variable) {
+    set master [[ord::get_db] findMaster $name]
+    if { $master == "NULL" } {
+      utl::error FLW $code "no master $name in $variable"
+    }
+    lappend masters $master
+  }
+  return $masters
+}
+
+# gives the instance each master in turn, slowest first, and keeps the one whose error (the command measure
+# returns it) is least, a later master only where it gains more than 0.05 ps; returns that error
+proc best_flavour { inst masters measure } {
+  set best ""
+  foreach master $masters {
+    $inst swapMaster $master
+    set error [{*}$measure]
+    if { $best eq "" || $error < [lindex $best 0] - 0.05 } {
+      set best [list $error $master]
+    }
+  }
+  $inst swapMaster [lindex $best 1]
+  return [lindex $best 0]
+}
+
+proc means_apart { pins other_pins } {
+  return [expr {abs([mean_arrival $pins] - [mean_arrival $other_pins])}]
+}
+
+proc station_error { station target } {
+  return [expr {abs([mean_arrival [dict get $::balance_groups $station]] - $target)}]
+}
+
 proc trunk_pin_groups { block } {
   set pins [dict create]
   foreach inst [$block getInsts] {
@@ -213,16 +249,7 @@ proc trim_trunk { block pins node masters } {
     if { $error < 1.0 } {
       break
     }
-    set best ""
-    foreach master $masters {
-      $inst swapMaster $master
-      set trial [expr {abs([mean_arrival $slow_pins] - [mean_arrival $fast_pins])}]
-      if { $best eq "" || $trial < [lindex $best 0] - 0.05 } {
-        set best [list $trial $master]
-      }
-    }
-    $inst swapMaster [lindex $best 1]
-    set error [lindex $best 0]
+    set error [best_flavour $inst $masters [list means_apart $slow_pins $fast_pins]]
     if { [[$inst getMaster] getName] ne [[lindex $masters 0] getName] } {
       incr swapped
     }
@@ -234,14 +261,7 @@ proc trim_trunk { block pins node masters } {
 }
 
 if { !$::balance_on_estimates } {
-  set repeater_masters {}
-  foreach name $::env(TRUNK_TRIM_REPEATERS) {
-    set master [[ord::get_db] findMaster $name]
-    if { $master == "NULL" } {
-      utl::error FLW 68 "no trunk repeater $name"
-    }
-    lappend repeater_masters $master
-  }
+  set repeater_masters [masters_of TRUNK_TRIM_REPEATERS 68]
   set trunk_pins [trunk_pin_groups $block]
   trim_trunk $block $trunk_pins clock_trunk $repeater_masters
   dict for {leaf list} $trunk_pins {
@@ -310,28 +330,12 @@ for { set station 0 } { $station < [llength $::clock_leaves] } { incr station } 
 }
 
 # each chain's buffers, last first, take the flavour that brings the station nearest the west block's mean
-set trim_masters {}
-foreach name $::env(TRUNK_TRIM_BUFFERS) {
-  set master [[ord::get_db] findMaster $name]
-  if { $master == "NULL" } {
-    utl::error FLW 64 "no trim buffer $name"
-  }
-  lappend trim_masters $master
-}
+set trim_masters [masters_of TRUNK_TRIM_BUFFERS 64]
 foreach chain $chains {
   lassign $chain station prefix count
   for { set index $count } { $index > 0 } { incr index -1 } {
     set inst [$block findInst "${prefix}_delay$index"]
-    set best ""
-    foreach master $trim_masters {
-      $inst swapMaster $master
-      set error [expr {abs([mean_arrival [dict get $::balance_groups $station]] - $target)}]
-      if { $best eq "" || $error < [lindex $best 0] - 0.05 } {
-        set best [list $error $master]
-      }
-    }
-    $inst swapMaster [lindex $best 1]
-    if { [lindex $best 0] < 1.0 } {
+    if { [best_flavour $inst $trim_masters [list station_error $station $target]] < 1.0 } {
       break
     }
   }
