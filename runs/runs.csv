@@ -94,6 +94,6 @@ top-entry-1,6f3508c+,ime_top,clock-trial,,,,,,,,"the clock entry in row 4 of its
 top-eco-14,7e0b18f,ime_top,eco,41404,,16.4,,6.9,,0,"top-eco-13's base (the same file) with the ECO trimming the trunk's repeaters by threshold flavour (pins 861.2 to 869.8 ps at SS against 861.2 to 884.0) and lifting 29 early reg_clk lockup latches: slack 96 of 96, electrical, crossings pass (--only); hierarchy skew 68.8/66.7 ps, top clk 26.1/22.4, reg_clk 48.9/41.6, tck 7.2/5.7; flat timing 8 of 8 (setup +11.5 ps at SS, hold +5.2 at FF); SLVT 21.1% (15.8%); scan, reset, MBIST pass"
 ci-9,bb75699,ime_top,ci,,,,,,,,"fresh clone, empty HOME, PATH of the system folders only, at the lowest priority beside the top's whole sign-off: 10 of 10 steps passed in 26.0 minutes"
 top-eco-15,1ca07c1+,ime_top,eco-trial,41412,,,,,,,"top-eco-14's base with the ECO's setup margin at 10 ps in place of 20 (ECO_SETUP_MARGIN): 481 failing ends against 797, but the repair still resized 2,978 cells (2,133 down, 605 to another threshold) and the super-low cells stayed at 8,626 against 8,745 (HB1xp67 to 1,924); sign-off and the project's checks not run; not adopted"
-drc-draws-1,1ca07c1,ime_channel,drc-review,,,,,,,0,"the sign-off's drc alone on final-11 with seeds 2 to 13 (44 windows each): all PASS, no judged marker; with signoff-9's draw 167 of 216 windows checked"
-drc-draws-1,1ca07c1,ime_top,drc-review,,,,,,,6791,"the sign-off's drc alone on top-eco-14 with seed 2 (385 windows): 6,791 M4.W.3 markers, all inside the nested memory macros' M4 pins (make check-drc-nested-ime_top passes, fails with one marker moved), no other judged rule; with top-signoff-6's draw 554 of 1,924 windows checked"
+drc-draws-1,f3e70b0,ime_channel,drc-review,,,,,,,0,"the sign-off's drc alone on final-11 with seeds 2 to 13 (44 windows each): all PASS, no judged marker; with signoff-9's draw 167 of 216 windows checked"
+drc-draws-1,f3e70b0,ime_top,drc-review,,,,,,,6791,"the sign-off's drc alone on top-eco-14 with seed 2 (385 windows): 6,791 M4.W.3 markers, all inside the nested memory macros' M4 pins (make check-drc-nested-ime_top passes, fails with one marker moved), no other judged rule; with top-signoff-6's draw 554 of 1,924 windows checked"
 ci-10,cd41751,ime_top,ci,,,,,,,,"fresh clone, empty HOME, PATH of the system folders only, nothing else running: 10 of 10 steps passed in 21.8 minutes"
