@@ -13,29 +13,37 @@ module fakeram7_64x28 (
   logic [27:0] stuck_mask;
   logic [27:0] stuck_value;
   logic [27:0] couple_mask;
+  logic [5:0]  couple_row;
   logic [27:0] word;
 
   initial begin
+    int fault_bit;
+    int fault_value;
+    int couple_bit;
     stuck_mask = '0;
     stuck_value = '0;
     couple_mask = '0;
+    couple_row = 1;
     if (ime_fault_pkg::named("mbist_fault", $sformatf("%m"))) begin
-      stuck_mask[ime_fault_pkg::number("mbist_fault_bit")] = 1'b1;
-      stuck_value[ime_fault_pkg::number("mbist_fault_bit")] = ime_fault_pkg::number("mbist_fault_value") != 0;
-      $display("%m: read data bit %0d stuck at %0d", ime_fault_pkg::number("mbist_fault_bit"),
-               ime_fault_pkg::number("mbist_fault_value") != 0);
+      fault_bit = ime_fault_pkg::bounded("mbist_fault_bit", 0, 0, 27, $sformatf("%m"));
+      fault_value = ime_fault_pkg::bounded("mbist_fault_value", 0, 0, 1, $sformatf("%m"));
+      stuck_mask[fault_bit] = 1'b1;
+      stuck_value[fault_bit] = fault_value[0];
+      $display("%m: read data bit %0d stuck at %0d", fault_bit, fault_value);
     end
     if (ime_fault_pkg::named("mbist_couple", $sformatf("%m"))) begin
-      couple_mask[ime_fault_pkg::number("mbist_couple_bit")] = 1'b1;
-      $display("%m: a read of address 1 returns bit %0d of address 0", ime_fault_pkg::number("mbist_couple_bit"));
+      couple_bit = ime_fault_pkg::bounded("mbist_couple_bit", 0, 0, 27, $sformatf("%m"));
+      couple_row = 6'(ime_fault_pkg::bounded("mbist_couple_row", 1, 1, 63, $sformatf("%m")));
+      couple_mask[couple_bit] = 1'b1;
+      $display("%m: a read of address %0d returns bit %0d of address %0d", couple_row, couple_bit, couple_row - 1);
     end
   end
 
   // the word that a read returns, with the armed faults
   always_comb begin
     word = memory[addr_in];
-    if (addr_in == 1) begin
-      word = (word & ~couple_mask) | (memory[0] & couple_mask);
+    if (addr_in == couple_row) begin
+      word = (word & ~couple_mask) | (memory[couple_row - 1] & couple_mask);
     end
     word = (word & ~stuck_mask) | stuck_value;
   end
