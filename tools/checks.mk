@@ -222,3 +222,39 @@ unit-tests:
 		tail -n 10 $(UNIT_DIR)/$$bench/sim.log; \
 	done; \
 	test -z "$$failed" || { echo "failed benches:$$failed"; false; }
+
+# the macro models' faults: armed runs must pass the unit bench, and a bit or row outside the macro must stop the run
+FAULT_DIR ?= build/checks/fault_models
+FAULT_PASS_RUNS := \
+	"+mbist_fault=u_ram +mbist_fault_bit=127 +mbist_fault_value=1 +mbist_couple=u_regfile +mbist_couple_bit=63 +mbist_couple_row=127" \
+	"+mbist_fault=u_regfile +mbist_fault_bit=0 +mbist_couple=u_tags +mbist_couple_bit=27 +mbist_couple_row=63" \
+	"+mbist_couple=u_ram +mbist_couple_bit=5"
+FAULT_STOP_RUNS := \
+	"+mbist_fault=u_tags +mbist_fault_bit=28" \
+	"+mbist_fault=u_ram +mbist_fault_value=2" \
+	"+mbist_couple=u_ram +mbist_couple_row=0" \
+	"+mbist_couple=u_regfile +mbist_couple_row=128"
+
+.PHONY: check-fault-models
+check-fault-models:
+	@rm -rf $(FAULT_DIR)
+	@mkdir -p $(FAULT_DIR)
+	@failed=0; index=0; \
+	fault_run() { \
+		expected=$$1; args=$$2; index=$$((index + 1)); \
+		log=$(FAULT_DIR)/run$$index.log; \
+		echo "$$args" > $$log.args; \
+		timeout $(UNIT_TIMEOUT) $(POPPY) sim -f tests/unit/ime_fault_models.f --top ime_fault_models_tb --seed $(SIM_SEED) \
+			--threads 1 --build-threads 1 $$args > $$log 2>&1; \
+		status=$$?; \
+		if test $$expected = pass; then \
+			test $$status -eq 0 && grep -q "^BENCH PASS" $$log && ! grep -q -E "BENCH FAIL|^ERROR|^FATAL|: error:" $$log; \
+		else \
+			test $$status -ne 0 && grep -q "lies outside" $$log && ! grep -q "^BENCH PASS" $$log; \
+		fi; \
+		if test $$? -eq 0; then verdict=ok; else verdict=WRONG; failed=1; fi; \
+		printf "%-5s %-4s exit %-3d %s\n" $$verdict $$expected $$status "$$args"; \
+	}; \
+	for args in $(FAULT_PASS_RUNS); do fault_run pass "$$args"; done; \
+	for args in $(FAULT_STOP_RUNS); do fault_run stop "$$args"; done; \
+	test $$failed -eq 0 || { echo "a fault run ended otherwise than expected (logs in $(FAULT_DIR))"; false; }
