@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 # lanes side by side, the steps of a lane in turn even after a failure
 lanes=(
   "signoff-design-ime_top"
-  "signoff-design-ime_channel unit-tests"
+  "signoff-design-ime_channel unit-tests check-fault-models"
   "signoff-mutants-ime_top"
   # the stand-in has a step of its own before early-ime_top, as the top's synthesis looks for its views only when make starts
   "place-ime_channel equiv-ime_channel early-ime_channel check-floorplan standin-ime_channel early-ime_top"
