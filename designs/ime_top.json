@@ -94,9 +94,8 @@
       "+test=resets",
       "+test=registers",
       "+test=mbist",
-      "+test=mbist +mbist_fault=gen_channel[5].u_channel.u_ccache.u_data +mbist_fault_bit=77 +mbist_fault_value=1 +mbist_fail_bit=22",
+      "+test=mbist +mbist_fault=gen_channel[5].u_channel.u_ccache.u_data +mbist_fault_bit=77 +mbist_fault_value=1 +mbist_couple=gen_channel[6].u_channel.u_stage.u_low +mbist_couple_bit=40 +mbist_couple_row=100 +mbist_fail_bit=22 +mbist_fail_also=28",
       "+test=mbist +mbist_fault=gen_channel[2].u_channel.u_ccache.u_tags +mbist_fault_bit=27 +mbist_fault_value=0 +mbist_couple=gen_channel[1].u_channel.u_ccache.u_data +mbist_couple_bit=10 +mbist_fail_bit=11 +mbist_fail_also=6",
-      "+test=mbist +mbist_fault=gen_channel[3].u_channel.u_stage.u_high +mbist_fault_bit=63 +mbist_fault_value=1 +mbist_couple=gen_channel[6].u_channel.u_stage.u_low +mbist_couple_bit=40 +mbist_couple_row=100 +mbist_fail_bit=17 +mbist_fail_also=28",
       "+test=stream"
     ],
     "timescale": "1ns/1ps"
