@@ -97,3 +97,5 @@ top-eco-15,1ca07c1+,ime_top,eco-trial,41412,,,,,,,"top-eco-14's base with the EC
 drc-draws-1,f3e70b0,ime_channel,drc-review,,,,,,,0,"the sign-off's drc alone on final-11 with seeds 2 to 13 (44 windows each): all PASS, no judged marker; with signoff-9's draw 167 of 216 windows checked"
 drc-draws-1,f3e70b0,ime_top,drc-review,,,,,,,6791,"the sign-off's drc alone on top-eco-14 with seed 2 (385 windows): 6,791 M4.W.3 markers, all inside the nested memory macros' M4 pins (make check-drc-nested-ime_top passes, fails with one marker moved), no other judged rule; with top-signoff-6's draw 554 of 1,924 windows checked"
 ci-10,cd41751,ime_top,ci,,,,,,,,"fresh clone, empty HOME, PATH of the system folders only, nothing else running: 10 of 10 steps passed in 21.8 minutes"
+signoff-10,a75ee69,ime_channel,signoff,54195,8008.2,9.7,,5.6,,0,"whole sign-off with --record on final-11 after the macro models gained range checks and a coupling fault at any row: SIGNOFF PASS, 28 checks; all 133 figures but the bench time equal signoff-9's; 83 minutes at -j 8"
+models-1,a75ee69,ime_top,checks,,,,,,,,"make check-scan-ime_channel check-reset-ime_channel check-scan-ime_top check-reset-ime_top check-mbist-ime_top with the checked macro models on final-11 and top-eco-14: all pass (chains of up to 4,624 and 4,761 flops, MBIST done and pass after 12,040 core cycles)"
