@@ -100,3 +100,4 @@ ci-10,cd41751,ime_top,ci,,,,,,,,"fresh clone, empty HOME, PATH of the system fol
 signoff-10,a75ee69,ime_channel,signoff,54195,8008.2,9.7,,5.6,,0,"whole sign-off with --record on final-11 after the macro models gained range checks and a coupling fault at any row: SIGNOFF PASS, 28 checks; all 133 figures but the bench time equal signoff-9's; 83 minutes at -j 8"
 models-1,a75ee69,ime_top,checks,,,,,,,,"make check-scan-ime_channel check-reset-ime_channel check-scan-ime_top check-reset-ime_top check-mbist-ime_top with the checked macro models on final-11 and top-eco-14: all pass (chains of up to 4,624 and 4,761 flops, MBIST done and pass after 12,040 core cycles)"
 verilator-dfg-1,a75ee69+,ime_top,sim-probe,,,,,,,,"the bench with test_mode by continuous assignment again, in a scratch copy: BENCH FAIL in +test=registers on seeds 1 to 5 under the sign-off's Verilator options, BENCH PASS with -fno-dfg and in the four-state simulator; a data-flow temporary shared by seventeen reset synchronizers is written only at time zero"
+top-eco-16,c4079a5+,ime_top,eco-trial,32738,,-7.5,,6.8,,,"trial from top-eco-14's placement with the delay cells HB1xp67 to HB4xp67 freed for the tree step's hold repair: 11,387 hold cells against 19,601, hold area 951 against 1,485 um2; sign-off --only slack,electrical,crossings (ime_top-hb1): setup -7.5 ps at SS on host_rsp_ready[2] into channel 2 (its windows do not overlap under the ECO's 5 ps hold margin), hold +6.8 ps; scan, reset, MBIST pass; not adopted"
