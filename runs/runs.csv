@@ -101,3 +101,6 @@ signoff-10,a75ee69,ime_channel,signoff,54195,8008.2,9.7,,5.6,,0,"whole sign-off 
 models-1,a75ee69,ime_top,checks,,,,,,,,"make check-scan-ime_channel check-reset-ime_channel check-scan-ime_top check-reset-ime_top check-mbist-ime_top with the checked macro models on final-11 and top-eco-14: all pass (chains of up to 4,624 and 4,761 flops, MBIST done and pass after 12,040 core cycles)"
 verilator-dfg-1,a75ee69+,ime_top,sim-probe,,,,,,,,"the bench with test_mode by continuous assignment again, in a scratch copy: BENCH FAIL in +test=registers on seeds 1 to 5 under the sign-off's Verilator options, BENCH PASS with -fno-dfg and in the four-state simulator; a data-flow temporary shared by seventeen reset synchronizers is written only at time zero"
 top-eco-16,c4079a5+,ime_top,eco-trial,32738,,-7.5,,6.8,,,"trial from top-eco-14's placement with the delay cells HB1xp67 to HB4xp67 freed for the tree step's hold repair: 11,387 hold cells against 19,601, hold area 951 against 1,485 um2; sign-off --only slack,electrical,crossings (ime_top-hb1): setup -7.5 ps at SS on host_rsp_ready[2] into channel 2 (its windows do not overlap under the ECO's 5 ps hold margin), hold +6.8 ps; scan, reset, MBIST pass; not adopted"
+drc-draws-2,a75ee69,ime_top,drc-review,,,,,,,6600,"the sign-off's drc alone on top-eco-14 with seed 3 (385 windows): 6,600 M4.W.3 markers, all inside the nested memory macros' M4 pins (make check-drc-nested-ime_top passes, fails with one marker moved), no other judged rule; with the default seed and seed 2, 670 of 1,924 windows checked"
+ci-11,bdb3778,ime_top,ci,,,,,,,,"fresh clone, empty HOME, PATH of the system folders only, beside the partition's whole sign-off: 10 of 11 steps passed in 30.2 minutes; signoff-design-ime_top failed on the design check, 13 bench runs against at most 12 (mended in 4ff804c)"
+ci-12,c4079a5,ime_top,ci,,,,,,,,"fresh clone, empty HOME, PATH of the system folders only, at the lowest priority beside the top's whole sign-off and two trials: 11 of 11 steps passed in 52.1 minutes"
