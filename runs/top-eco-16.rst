@@ -61,7 +61,13 @@ the 4 to 6 ps by which flat timing reads hold into the partitions worse, so
 it was not lowered.
 
 The delay cells cost the handshake inputs, whose windows were already narrow
-(review finding P1), a little of their room. Adopting them needs the
-handshake ends kept on buffers, or a wider window there. Flat timing, skew,
+(review finding P1), a little of their room. Adopting them needs those ends
+kept on buffers, or a wider window there. A second try at the tree step
+took the delay cells on every path with under 15 ps of setup back out and
+repaired those ends again with buffers alone: 3,846 delay cells gave way to
+9,321 buffers (12,876 hold buffers at the tree step against 17,628), since
+hold repair leaves most port paths near zero setup on the estimates. It
+was not carried past the tree step. Mending the few ends that sign-off's
+extraction finds short, in the ECO, looks the better course. Flat timing, skew,
 drc and the whole sign-off were not run on the trial; scan, reset and MBIST
 on its netlists passed.
