@@ -104,3 +104,4 @@ top-eco-16,c4079a5+,ime_top,eco-trial,32738,,-7.5,,6.8,,,"trial from top-eco-14'
 drc-draws-2,a75ee69,ime_top,drc-review,,,,,,,6600,"the sign-off's drc alone on top-eco-14 with seed 3 (385 windows): 6,600 M4.W.3 markers, all inside the nested memory macros' M4 pins (make check-drc-nested-ime_top passes, fails with one marker moved), no other judged rule; with the default seed and seed 2, 670 of 1,924 windows checked"
 ci-11,bdb3778,ime_top,ci,,,,,,,,"fresh clone, empty HOME, PATH of the system folders only, beside the partition's whole sign-off: 10 of 11 steps passed in 30.2 minutes; signoff-design-ime_top failed on the design check, 13 bench runs against at most 12 (mended in 4ff804c)"
 ci-12,c4079a5,ime_top,ci,,,,,,,,"fresh clone, empty HOME, PATH of the system folders only, at the lowest priority beside the top's whole sign-off and two trials: 11 of 11 steps passed in 52.1 minutes"
+top-signoff-7,4ff804c,ime_top,signoff,41404,4160.9,16.4,,6.9,,9699,"layout of top-eco-14, whole run with --record after the macro models gained range checks and the fault run a row-100 coupling fault: SIGNOFF OPEN, 27 pass, none fails, mutants (25 of 30) and drc (9,699 M4.W.3, tool row) open as in top-signoff-6; every recorded figure as in top-signoff-6; 124 minutes at -j 8"
