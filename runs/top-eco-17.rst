@@ -45,5 +45,7 @@ The sign-off's electrical and crossings checks pass (run ``ime_top-hb3``),
 and so do scan shift through the 16 chains, reset from an unknown state and
 MBIST (12,040 cycles) on the routed netlists. The skew across the hierarchy
 rose by 10 ps at SS and was not traced. The whole sign-off, with drc, lvs,
-power, IR drop and gate-level simulation, was not run on this layout, and
-``make`` from an empty folder was not tried on the branch.
+power, IR drop and gate-level simulation, was not run on this layout. On
+the branch, ``make final-ime_top eco-ime_top`` from top-eco-14's placement
+rebuilt the judged layout file for file (SHA-256 of the base and ECO DEF and
+the ECO's netlist); a build from an empty folder was not tried.
