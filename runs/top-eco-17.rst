@@ -44,7 +44,10 @@ top-eco-14.
 The sign-off's electrical and crossings checks pass (run ``ime_top-hb3``),
 and so do scan shift through the 16 chains, reset from an unknown state and
 MBIST (12,040 cycles) on the routed netlists. The skew across the hierarchy
-rose by 10 ps at SS and was not traced. The whole sign-off, with drc, lvs,
+rose by 10 ps at SS: its earliest pin is now a register of station 0 at
+1,075 ps (1,097 ps in top-eco-14, a register of station 2), and its latest a
+staging macro of channel 2 at 1,154 ps (1,165 ps in channel 1). The cause
+was not traced. The whole sign-off, with drc, lvs,
 power, IR drop and gate-level simulation, was not run on this layout. On
 the branch, ``make final-ime_top eco-ime_top`` from top-eco-14's placement
 rebuilt the judged layout file for file (SHA-256 of the base and ECO DEF and
