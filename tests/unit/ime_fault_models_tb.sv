@@ -78,41 +78,17 @@ module ime_fault_models_tb;
   int couple_row [MACROS];
   int faulty_reads [MACROS];
 
-  function automatic bit contains(input string path, input string part);
-    for (int start = 0; start + part.len() <= path.len(); start++) begin
-      if (path.substr(start, start + part.len() - 1) == part) begin
-        return 1'b1;
-      end
-    end
-    return 1'b0;
-  endfunction
-
-  function automatic bit armed(input string plusarg, input string path);
-    string part;
-    if (!$value$plusargs({plusarg, "=%s"}, part)) begin
-      return 1'b0;
-    end
-    return contains(path, part);
-  endfunction
-
-  function automatic int plusarg_number(input string plusarg, input int default_value);
-    int value;
-    if (!$value$plusargs({plusarg, "=%d"}, value)) begin
-      value = default_value;
-    end
-    return value;
-  endfunction
-
+  // the plusargs are read through the models' own package, so the bench names a fault as the runs do
   task automatic read_faults();
     string path;
     for (int macro = 0; macro < MACROS; macro++) begin
       path = {scope, ".", NAMES[macro]};
-      stuck[macro] = armed("mbist_fault", path);
-      stuck_bit[macro] = plusarg_number("mbist_fault_bit", 0);
-      stuck_value[macro] = plusarg_number("mbist_fault_value", 0) != 0;
-      coupled[macro] = armed("mbist_couple", path);
-      couple_bit[macro] = plusarg_number("mbist_couple_bit", 0);
-      couple_row[macro] = plusarg_number("mbist_couple_row", 1);
+      stuck[macro] = ime_fault_pkg::named("mbist_fault", path);
+      stuck_bit[macro] = ime_fault_pkg::number("mbist_fault_bit", 0);
+      stuck_value[macro] = ime_fault_pkg::number("mbist_fault_value", 0) != 0;
+      coupled[macro] = ime_fault_pkg::named("mbist_couple", path);
+      couple_bit[macro] = ime_fault_pkg::number("mbist_couple_bit", 0);
+      couple_row[macro] = ime_fault_pkg::number("mbist_couple_row", 1);
       faulty_reads[macro] = 0;
       if (stuck[macro]) begin
         $display("%s: expecting bit %0d held at %0d", path, stuck_bit[macro], stuck_value[macro]);
