@@ -106,3 +106,4 @@ ci-11,bdb3778,ime_top,ci,,,,,,,,"fresh clone, empty HOME, PATH of the system fol
 ci-12,c4079a5,ime_top,ci,,,,,,,,"fresh clone, empty HOME, PATH of the system folders only, at the lowest priority beside the top's whole sign-off and two trials: 11 of 11 steps passed in 52.1 minutes"
 top-signoff-7,4ff804c,ime_top,signoff,41404,4160.9,16.4,,6.9,,9699,"layout of top-eco-14, whole run with --record after the macro models gained range checks and the fault run a row-100 coupling fault: SIGNOFF OPEN, 27 pass, none fails, mutants (25 of 30) and drc (9,699 M4.W.3, tool row) open as in top-signoff-6; every recorded figure as in top-signoff-6; 124 minutes at -j 8"
 top-eco-17,44f0360,ime_top,eco-trial,34625,,12.9,,7.2,,,"branch top-hold-delay-cells: delay cells in the tree step's hold repair, and the ECO swaps them to BUFx2 on ends with under 10 ps of setup (1,248) before a buffers-only hold repair: 13,262 hold cells against 19,601; sign-off --only slack (96 of 96), electrical, crossings pass (ime_top-hb3); flat timing 8 of 8 (+6.8 / +6.0 ps), hierarchy skew 78.6 / 71.0 ps, SLVT 21.8%, scan, reset, MBIST pass; whole sign-off not run"
+ci-13,56db92b,ime_top,ci,,,,,,,,"fresh clone, empty HOME, PATH of the system folders only, nothing else running: 11 of 11 steps passed in 20.9 minutes"
