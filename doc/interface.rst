@@ -393,8 +393,10 @@ Key commit
 Flush
   A flush writes back every dirty check line. It is required before a planned
   core reset, because a core reset alone loses the cached check bytes that
-  are not yet in DRAM. After the flush each channel keeps its host link
-  closed (``host_req_ready`` low) until the core reset.
+  are not yet in DRAM. A channel reports the flush done only once the
+  scheduler has taken every write-back beat, so the core reset that follows
+  loses nothing. After the flush each channel keeps its host link closed
+  (``host_req_ready`` low) until the core reset.
 
 Test access port
 ----------------

@@ -341,8 +341,9 @@ Key commit
 Flush
   The host port closes at the next line boundary. Every accepted request is
   admitted and completed, every slot is given back, and the cache then walks
-  its 64 lines and writes back every dirty one. ``flush_done`` then rises and
-  the port stays closed until reset.
+  its 64 lines and writes back every dirty one. ``flush_done`` rises once the
+  scheduler request buffer is empty as well, and the port stays closed until
+  reset.
 
 Memory test
   ENTER drains the partition as a flush does. ``bist_quiesced`` then rises and

@@ -186,6 +186,7 @@ module ime_channel
   logic                sreq_valid;
   logic                sreq_room;
   logic                sreq_room_two;
+  logic                sreq_empty;
   logic                sreq_write;
   logic [ADDR_W-1:0]   sreq_addr;
   logic [DATA_W-1:0]   sreq_data;
@@ -208,6 +209,7 @@ module ime_channel
     .req_valid       (sreq_valid),
     .req_room        (sreq_room),
     .req_room_two    (sreq_room_two),
+    .req_empty       (sreq_empty),
     .req_write       (sreq_write),
     .req_addr        (sreq_addr),
     .req_data        (sreq_data),
@@ -524,6 +526,7 @@ module ime_channel
     .sreq_valid          (sreq_valid),
     .sreq_room           (sreq_room),
     .sreq_room_two       (sreq_room_two),
+    .sreq_empty          (sreq_empty),
     .sreq_write          (sreq_write),
     .sreq_addr           (sreq_addr),
     .sreq_mask           (sreq_mask),

@@ -15,6 +15,7 @@ module ime_sched_if (
   input  logic         req_valid,
   output logic         req_room,
   output logic         req_room_two,
+  output logic         req_empty,
   input  logic         req_write,
   input  logic [33:0]  req_addr,
   input  logic [127:0] req_data,
@@ -28,6 +29,7 @@ module ime_sched_if (
   logic req_skid_valid;
 
   assign sched_req_valid = req_skid_valid && rst_n;
+  assign req_empty = !req_skid_valid;
 
   ime_port_buf #(
     .WIDTH (179)

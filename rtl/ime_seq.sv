@@ -35,6 +35,7 @@ module ime_seq
   output logic                sreq_valid,
   input  logic                sreq_room,
   input  logic                sreq_room_two,
+  input  logic                sreq_empty,
   output logic                sreq_write,
   output logic [ADDR_W-1:0]   sreq_addr,
   output logic [MASK_W-1:0]   sreq_mask,
@@ -1407,7 +1408,7 @@ module ime_seq
       quiesced <= 1'b0;
     end else begin
       cache_flush_request <= (flush_request || enter_request) && (drained || bist_mode);
-      flush_done <= flush_request && cache_flush_done;
+      flush_done <= flush_request && cache_flush_done && !land_valid && sreq_empty;
       quiesced <= enter_request && cache_flush_done;
     end
   end
