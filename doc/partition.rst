@@ -222,9 +222,10 @@ lines ``2k`` and ``2k+1`` never lose each other's bytes. Because a miss is
 finished (write-back, fill, replay) before any other operation starts, an
 eviction can never fall between the read and the write of an update, and a
 line evicted while a later operation still needs it is simply filled again
-by that operation. Lookups and updates share the pipe, and updates are
-preferred because they release table entries. One operation takes three
-cycles on a hit, which covers one line every four cycles.
+by that operation. Lookups and updates share the pipe and take turns while
+both queues wait, so a lookup waits behind at most one update for each
+lookup ahead of it, however long a stream of writes goes on. One operation
+takes three cycles on a hit, which covers one line every four cycles.
 
 On a miss a dirty victim is written back (four beats to the victim's check
 line), then the new check line is read, its four beats are written into the

@@ -566,11 +566,22 @@ module ime_seq
     .count     (order_count)
   );
 
-  // cache operations, updates first
+  // cache operations, updates and lookups in turn while both wait
+  logic lookup_turn;
 
   assign cop_free = !cop_valid || op_ready;
-  assign update_pop = cop_free && update_valid;
-  assign lookup_pop = cop_free && !update_valid && lookup_valid;
+  assign update_pop = cop_free && update_valid && !(lookup_valid && lookup_turn);
+  assign lookup_pop = cop_free && lookup_valid && (!update_valid || lookup_turn);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_turn <= 1'b0;
+    end else if (lookup_pop) begin
+      lookup_turn <= 1'b0;
+    end else if (update_pop && lookup_valid) begin
+      lookup_turn <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -588,7 +599,7 @@ module ime_seq
         cop_line <= queue_head.line;
         cop_check <= '0;
         cop_bytes <= '0;
-      end else if (update_valid) begin
+      end else if (update_pop) begin
         cop_update <= 1'b1;
         cop_entry <= update_head;
         cop_line <= entry_line[update_head];
