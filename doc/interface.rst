@@ -226,7 +226,8 @@ Request outcomes
      - Accepted and dropped. No DRAM access. Logged as a carve-out access.
 
 Every corrected single-bit error and every uncorrectable word is logged in
-the channel's error log (at most one record of each kind per line access).
+the channel's error log. A line access adds at most one to the count of each
+kind, and no event is lost under any load.
 
 Ordering and shared resources
 -----------------------------

@@ -90,9 +90,10 @@ Tables and buffers
    * - Read tracking queue
      - 32
      - Kind and entry of every read on the scheduler link, in issue order
-   * - Event queue
-     - 4
-     - Records for the collection lane
+   * - Event registers
+     - 3 and 1
+     - Count and latest line of each kind, and the record offered to the
+       collection lane
 
 An entry of the staging buffer is ``{slot, beat}``. A primary slot is taken
 when the first beat of a request arrives and is given back when the last
@@ -279,9 +280,15 @@ One corrected record and one uncorrectable record at most are logged for
 each line read, including the read of a partial write, when its fourth beat
 has been corrected. An uncorrectable beat of a read is returned with
 ``host_rsp_error`` set. A carve-out read or write logs one carve-out record.
-Each kind has one waiting register in front of a four-entry queue, and the
-queue is followed by an output register. An event that finds its waiting
-register occupied is dropped, and no count of dropped events is kept.
+Each kind has a waiting register that counts its events and keeps the line
+of the latest. An output register takes the waiting kinds in turn and offers
+one record (``evt_kind``, with the count in ``evt_data[31:28]`` and the line
+in ``evt_data[27:0]``) to the collection lane, which takes it in the
+channel's own slot, one cycle in eight. A waiting kind is therefore loaded
+within 17 cycles. A corrected or uncorrectable event comes at most once in
+four cycles, and a carve-out request waits at the host port while its kind
+holds a count of 12 or more, so no count passes 15 and every event reaches
+the register block.
 
 Rates and stalls
 ----------------

@@ -175,13 +175,16 @@ words keep their values after a commit.
 Error logs
 ----------
 
-Each partition sends a record (kind and line) for every corrected error,
-uncorrectable error and host access to the carve-out. The spine merges the
-records into the collection lane, which passes a record from the east ahead
-of the local partition's own, and tags it with the channel number. The
-register block counts one record per cycle in the channel's count of that
-kind and replaces the channel's ``ERR_LAST``. A record of kind 3 updates
-``ERR_LAST`` alone. An ``ERR_CLEAR`` write that meets a record in the same
+Each partition counts its corrected errors, uncorrectable errors and host
+accesses to the carve-out, and sends them as records of one kind with a
+count of 1 to 15 and the line of the latest event. The collection lane gives
+each channel one cycle in eight, tagged with the channel number, so no
+channel waits for another's records. The register block adds the count of
+one record per cycle to the channel's count of that kind, saturating, and
+replaces the channel's ``ERR_LAST``. An event reaches the counts within 40
+core cycles. When one line access logs a corrected and an uncorrectable
+word, the order of the two records is not defined, so ``ERR_LAST`` may end
+with either. A record of kind 3 updates ``ERR_LAST`` alone. An ``ERR_CLEAR`` write that meets a record in the same
 cycle clears it too.
 
 Register port

@@ -204,7 +204,7 @@ Top level
 
 The spine is registered once above every partition, so no top-level net spans
 more than about two partitions in one cycle. It carries a 40-bit broadcast
-lane, a 34-bit collection lane and seven status bits of each partition.
+lane, a 38-bit collection lane and seven status bits of each partition.
 
 MBIST applies March C- (``⇕(w0) ⇑(r0,w1) ⇑(r1,w0) ⇓(r0,w1) ⇓(r1,w0) ⇕(r0)``,
 ten operations an address) with a shared address of up to 256 entries and

@@ -23,6 +23,7 @@ module ime_regs
   input  logic                     rec_valid,
   input  logic [1:0]               rec_kind,
   input  logic [CHAN_W-1:0]        rec_chan,
+  input  logic [3:0]               rec_count,
   input  logic [LINE_W-1:0]        rec_line,
 
   input  logic [CHANNELS-1:0]      status_key_pending,
@@ -276,7 +277,9 @@ module ime_regs
     end
   end
 
-  // error logs, one shared saturating increment
+  // error logs, one shared saturating adder, each record carrying a count of one kind
+  logic [16:0] count_sum;
+
   always_comb begin
     case (rec_kind)
       2'd0: count_selected = err_count[rec_chan][0];
@@ -284,7 +287,8 @@ module ime_regs
       default: count_selected = err_count[rec_chan][2];
     endcase
   end
-  assign count_next = count_selected == 16'hFFFF ? count_selected : count_selected + 16'd1;
+  assign count_sum = {1'b0, count_selected} + 17'(rec_count);
+  assign count_next = count_sum[16] ? 16'hFFFF : count_sum[15:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n || (write_fire && is_err_clear && acc_wdata[0])) begin

@@ -280,6 +280,7 @@ module ime_seq
 
   logic intake_take;
   logic intake_first;
+  logic carve_room;
   logic intake_last;
   logic queue_space;
 
@@ -292,9 +293,9 @@ module ime_seq
     if (req_valid) begin
       if (!intake_busy) begin
         if (!req_write) begin
-          intake_take = queue_space && (request_carve || slot_available);
+          intake_take = queue_space && (request_carve ? carve_room : slot_available);
         end else begin
-          intake_take = request_carve || (slot_available && mask_available && host_port_free);
+          intake_take = request_carve ? carve_room : slot_available && mask_available && host_port_free;
         end
       end else if (intake_carve) begin
         intake_take = 1'b1;
@@ -1062,21 +1063,17 @@ module ime_seq
     end
   end
 
-  // events, one waiting register per kind ahead of the queue
+  // events, counted per kind while they wait for the channel's lane slot
   logic                line_corrected;
   logic                line_uncorrectable;
   logic [2:0]          event_waiting;
+  logic [3:0]          event_count [3];
   logic [LINE_W-1:0]   event_line [3];
   logic [2:0]          event_new;
   logic [LINE_W-1:0]   event_new_line [3];
-  logic [2:0]          event_take;
-  logic                event_push;
-  logic [1:0]          event_push_kind;
-  logic [LINE_W-1:0]   event_push_line;
-  logic [2:0]          event_count;
-  logic                event_pop;
-  logic                event_valid;
-  logic [LINE_W+1:0]   event_head;
+  logic [1:0]          event_last;
+  logic [1:0]          event_pick;
+  logic                event_load;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1098,73 +1095,70 @@ module ime_seq
     event_new_line[EVT_CARVE_ACCESS] = request_line;
   end
 
+  // a carve-out request waits while its count is near full, so no count can wrap before its slot comes
+  assign carve_room = !(event_waiting[EVT_CARVE_ACCESS] && event_count[EVT_CARVE_ACCESS] >= 4'd12);
+
+  // round robin over the kinds, starting after the one sent last
+  function automatic logic [1:0] next_kind(input logic [1:0] kind);
+    return kind == 2'd2 ? 2'd0 : kind + 2'd1;
+  endfunction
+
   always_comb begin
-    event_take = '0;
-    event_push = event_count < 3'd4 && |event_waiting;
-    event_push_kind = EVT_CARVE_ACCESS;
-    event_push_line = event_line[EVT_CARVE_ACCESS];
-    if (event_waiting[EVT_UNCORRECTABLE]) begin
-      event_push_kind = EVT_UNCORRECTABLE;
-      event_push_line = event_line[EVT_UNCORRECTABLE];
-    end else if (event_waiting[EVT_CORRECTED]) begin
-      event_push_kind = EVT_CORRECTED;
-      event_push_line = event_line[EVT_CORRECTED];
+    event_pick = event_last;
+    if (event_waiting[next_kind(next_kind(event_last))]) begin
+      event_pick = next_kind(next_kind(event_last));
     end
-    if (event_push) begin
-      event_take[event_push_kind] = 1'b1;
+    if (event_waiting[next_kind(event_last)]) begin
+      event_pick = next_kind(event_last);
     end
   end
+
+  // output register, so the lane station sees flops
+  logic              event_out_valid;
+  logic [1:0]        event_out_kind;
+  logic [3:0]        event_out_count;
+  logic [LINE_W-1:0] event_out_line;
+  logic              event_taken;
+
+  assign evt_valid = event_out_valid && rst_n;
+  assign event_taken = evt_valid && evt_ready;
+  assign event_load = |event_waiting && (!event_out_valid || event_taken);
+  assign evt_kind = event_out_kind;
+  assign evt_data = {event_out_count, event_out_line};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       event_waiting <= '0;
       for (int k = 0; k < 3; k++) begin
+        event_count[k] <= '0;
         event_line[k] <= '0;
       end
     end else begin
       for (int k = 0; k < 3; k++) begin
-        if (event_new[k] && (!event_waiting[k] || event_take[k])) begin
+        if (event_new[k]) begin
           event_waiting[k] <= 1'b1;
+          event_count[k] <= event_waiting[k] && !(event_load && event_pick == 2'(k)) ? event_count[k] + 4'd1 : 4'd1;
           event_line[k] <= event_new_line[k];
-        end else if (event_take[k]) begin
+        end else if (event_load && event_pick == 2'(k)) begin
           event_waiting[k] <= 1'b0;
         end
       end
     end
   end
 
-  ime_fifo #(
-    .WIDTH (LINE_W + 2),
-    .DEPTH (4)
-  ) u_event_queue (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (event_push),
-    .push_data ({event_push_kind, event_push_line}),
-    .pop       (event_pop),
-    .out_valid (event_valid),
-    .out_data  (event_head),
-    .count     (event_count)
-  );
-
-  // output register, so the lane station sees flops
-  logic              event_out_valid;
-  logic [LINE_W+1:0] event_out;
-  logic              event_taken;
-
-  assign evt_valid = event_out_valid && rst_n;
-  assign event_taken = evt_valid && evt_ready;
-  assign event_pop = event_valid && (!event_out_valid || event_taken);
-  assign evt_kind = event_out[LINE_W+1:LINE_W];
-  assign evt_data = {4'h0, event_out[LINE_W-1:0]};
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       event_out_valid <= 1'b0;
-      event_out <= '0;
-    end else if (event_pop) begin
+      event_out_kind <= '0;
+      event_out_count <= '0;
+      event_out_line <= '0;
+      event_last <= EVT_CARVE_ACCESS;
+    end else if (event_load) begin
       event_out_valid <= 1'b1;
-      event_out <= event_head;
+      event_out_kind <= event_pick;
+      event_out_count <= event_count[event_pick];
+      event_out_line <= event_line[event_pick];
+      event_last <= event_pick;
     end else if (event_taken) begin
       event_out_valid <= 1'b0;
     end

@@ -36,6 +36,7 @@ module ime_spine
   output logic                      rec_valid,
   output logic [1:0]                rec_kind,
   output logic [CHAN_W-1:0]         rec_chan,
+  output logic [3:0]                rec_count,
   output logic [LINE_W-1:0]         rec_line,
 
   output logic [CHANNELS-1:0]       status_key_pending,
@@ -54,6 +55,7 @@ module ime_spine
   logic [CHANNELS:0]             west_valid;
   logic [CHANNELS:0][1:0]        west_kind;
   logic [CHANNELS:0][CHAN_W-1:0] west_chan;
+  logic [CHANNELS:0][3:0]        west_count;
   logic [CHANNELS:0][LINE_W-1:0]   west_line;
 
   logic [CHANNELS:0][CHANNELS-1:0]      relay_key_pending;
@@ -98,6 +100,7 @@ module ime_spine
   always_ff @(posedge clk) begin
     rec_kind <= west_kind[0];
     rec_chan <= west_chan[0];
+    rec_count <= west_count[0];
     rec_line <= west_line[0];
   end
 
@@ -119,6 +122,7 @@ module ime_spine
   assign west_valid[CHANNELS] = 1'b0;
   assign west_kind[CHANNELS] = '0;
   assign west_chan[CHANNELS] = '0;
+  assign west_count[CHANNELS] = '0;
   assign west_line[CHANNELS] = '0;
   assign relay_key_pending[CHANNELS] = '0;
   assign relay_flush_done[CHANNELS] = '0;
@@ -144,14 +148,17 @@ module ime_spine
       .lane_in_valid   (west_valid[c+1]),
       .lane_in_kind    (west_kind[c+1]),
       .lane_in_chan    (west_chan[c+1]),
+      .lane_in_count   (west_count[c+1]),
       .lane_in_line    (west_line[c+1]),
       .lane_out_valid  (west_valid[c]),
       .lane_out_kind   (west_kind[c]),
       .lane_out_chan   (west_chan[c]),
+      .lane_out_count  (west_count[c]),
       .lane_out_line   (west_line[c]),
       .evt_valid       (evt_valid[c]),
       .evt_ready       (evt_ready[c]),
       .evt_kind        (evt_kind[c]),
+      .evt_count       (evt_data[c][31:28]),
       .evt_line        (evt_data[c][LINE_W-1:0]),
       .key_pending     (key_pending[c]),
       .flush_done      (flush_done[c]),

@@ -19,15 +19,18 @@ module ime_spine_station
   input  logic                      lane_in_valid,
   input  logic [1:0]                lane_in_kind,
   input  logic [CHAN_W-1:0]         lane_in_chan,
+  input  logic [3:0]                lane_in_count,
   input  logic [LINE_W-1:0]         lane_in_line,
   output logic                      lane_out_valid,
   output logic [1:0]                lane_out_kind,
   output logic [CHAN_W-1:0]         lane_out_chan,
+  output logic [3:0]                lane_out_count,
   output logic [LINE_W-1:0]         lane_out_line,
 
   input  logic                      evt_valid,
   output logic                      evt_ready,
   input  logic [1:0]                evt_kind,
+  input  logic [3:0]                evt_count,
   input  logic [LINE_W-1:0]         evt_line,
 
   input  logic                      key_pending,
@@ -98,26 +101,49 @@ module ime_spine_station
 
   assign bc_out_valid = bc_valid_q & rst_n;
 
-  // collection lane, through traffic first
-  assign evt_ready = rst_n & !lane_in_valid;
+  // collection lane, one slot in eight for each channel, named by the slot's tag
+  // only the named channel fills a slot, so a record never waits for through traffic and no slot is contended
+  logic [CHAN_W-1:0] slot_chan;
+  logic              own_slot;
+
+  if (CHANNEL == CHANNELS - 1) begin : gen_slot_source
+    logic [CHAN_W-1:0] slot_count;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || clear) begin
+        slot_count <= '0;
+      end else begin
+        slot_count <= slot_count + CHAN_W'(1);
+      end
+    end
+
+    assign slot_chan = slot_count;
+  end else begin : gen_slot_relay
+    assign slot_chan = lane_in_chan;
+  end
+
+  assign own_slot = slot_chan == CHAN_W'(CHANNEL);
+  assign evt_ready = rst_n & own_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       lane_out_valid <= 1'b0;
+      lane_out_chan <= '0;
     end else begin
-      lane_out_valid <= lane_in_valid | evt_valid;
+      lane_out_valid <= own_slot ? evt_valid : lane_in_valid;
+      lane_out_chan <= slot_chan;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (lane_in_valid) begin
-      lane_out_kind <= lane_in_kind;
-      lane_out_chan <= lane_in_chan;
-      lane_out_line <= lane_in_line;
-    end else begin
+    if (own_slot) begin
       lane_out_kind <= evt_kind;
-      lane_out_chan <= CHAN_W'(CHANNEL);
+      lane_out_count <= evt_count;
       lane_out_line <= evt_line;
+    end else begin
+      lane_out_kind <= lane_in_kind;
+      lane_out_count <= lane_in_count;
+      lane_out_line <= lane_in_line;
     end
   end
 

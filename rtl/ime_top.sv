@@ -76,6 +76,7 @@ module ime_top
   logic              rec_valid;
   logic [1:0]        rec_kind;
   logic [CHAN_W-1:0] rec_chan;
+  logic [3:0]        rec_count;
   logic [LINE_W-1:0] rec_line;
 
   logic [CHANNELS-1:0]      status_key_pending;
@@ -174,6 +175,7 @@ module ime_top
     .rec_valid          (rec_valid),
     .rec_kind           (rec_kind),
     .rec_chan           (rec_chan),
+    .rec_count          (rec_count),
     .rec_line           (rec_line),
     .status_key_pending (status_key_pending),
     .status_flush_done  (status_flush_done),
@@ -243,6 +245,7 @@ module ime_top
     .rec_valid          (rec_valid),
     .rec_kind           (rec_kind),
     .rec_chan           (rec_chan),
+    .rec_count          (rec_count),
     .rec_line           (rec_line),
     .status_key_pending (status_key_pending),
     .status_flush_done  (status_flush_done),

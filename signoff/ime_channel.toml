@@ -77,11 +77,6 @@ what = "unread_input"
 names = ["host_req_addr[0]", "host_req_addr[1]", "host_req_addr[2]", "host_req_addr[3]", "host_req_addr[4]", "host_req_addr[5]"]
 reason = "every request moves a whole line, so the address bits below the line number are never read"
 
-[[allow]]
-what = "constant_output"
-names = ["evt_data[28]", "evt_data[29]", "evt_data[30]", "evt_data[31]"]
-reason = "an event carries the 28-bit line number in a 32-bit field, and the top four bits are zero"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
