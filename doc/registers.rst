@@ -248,7 +248,8 @@ reset pins act directly.
        controller, core side of the port), the keys and the logs included.
        A request that is waiting on the core is answered with
        ``csr_error`` = 1 and ``csr_rdata`` = 0 within three ``reg_clk``
-       cycles of ``rst_n`` falling. A request made while the core is in
+       cycles of ``rst_n`` falling. One whose acknowledge had reached the
+       port before the fall is answered with its result. A request made while the core is in
        reset is held for three ``reg_clk`` cycles and then answered the same
        way, or performed if the core leaves reset in that time. An access
        started four ``clk`` cycles after ``rst_n`` rises is answered

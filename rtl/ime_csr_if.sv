@@ -182,8 +182,9 @@ module ime_csr_if (
     end
   end
 
+  // no core reset here, because an answer whose acknowledge crossed before the reset is still read by the port
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (clear) begin
       core_rdata <= '0;
       core_error <= 1'b0;
     end else if (acc_valid && acc_ready) begin
