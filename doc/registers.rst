@@ -305,7 +305,7 @@ Shift-DR. Capture-IR loads ``4'b0001``.
      - ``1000``
      - 2
      - Captures 0. Update-DR with bit 0 set starts a run, with bit 1 set
-       clears ``done`` and ``pass``.
+       clears ``done``.
    * - ``MBIST_STATUS``
      - ``1001``
      - 34
@@ -322,10 +322,10 @@ the core clock through a synchronizer. Because ``tap_trst_n`` also clears the
 toggles, the MBIST controller takes a change of a toggle only when the
 synchronized ``tap_trst_n`` was high before and after it. Done, pass and the
 map are held in core registers and reach ``tck`` through a synchronizer
-each. The map is written one core cycle before done rises and does not change
-again until the end of the next run, so the map is read only behind the
-synchronized done. A start while a run is in progress is ignored, and so is
-a clear.
+each. Pass and the map are written two core cycles before done rises and
+change only at the end of a run. A start, a clear or ``rst_n`` drops done
+alone, so every capture with done set shows the run's pass bit and map. A
+start while a run is in progress is ignored, and so is a clear.
 
 MBIST
 -----

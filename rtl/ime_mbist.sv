@@ -194,29 +194,34 @@ module ime_mbist
   assign bc_kind = BC_MBIST;
   assign bc_addr = '0;
 
-  // results, the map settles a cycle before done
+  // results: pass and the map change only while done is low, two cycles before it rises
+  // they have no reset, so a core reset drops done alone and tck never sees done with a changed result
+  logic finish;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running <= 1'b0;
+      finish <= 1'b0;
       done <= 1'b0;
-      pass <= 1'b0;
-      fail_map <= '0;
     end else begin
+      finish <= state == BIST_EXIT;
       if (state == BIST_IDLE && start_pulse) begin
         running <= 1'b1;
         done <= 1'b0;
-        pass <= 1'b0;
       end else if (state == BIST_EXIT) begin
         running <= 1'b0;
+      end else if (finish) begin
         done <= 1'b1;
-        pass <= fail_map == '0;
       end else if (clear_pulse && !running) begin
         done <= 1'b0;
-        pass <= 1'b0;
       end
-      if (state == BIST_COLLECT) begin
-        fail_map <= status_bist_fail;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == BIST_COLLECT) begin
+      fail_map <= status_bist_fail;
+      pass <= status_bist_fail == '0;
     end
   end
 
