@@ -41,6 +41,7 @@ module ime_tb_csr
         csr_addr = csr_request.address;
         csr_wdata = csr_request.wdata;
         csr_req = 1'b1;
+        -> csr_raised;
         waited = 0;
         do begin
           @(posedge reg_clk);

@@ -40,6 +40,7 @@ module ime_tb_host
       beat[c] = 0;
       wait_cycles[c] = 0;
       mismatches[c] = 0;
+      error_beats[c] = 0;
       pattern_step[c] = c;
       stall_length[c] = 0;
     end
@@ -62,6 +63,9 @@ module ime_tb_host
       mismatches[c]++;
       fail($sformatf("host %0d: line %h beat %0d data %h error %b, expected %h error %b", c, expected.line,
                      expected.beat, data, error, expected.data, expected.error));
+    end
+    if (error === 1'b1) begin
+      error_beats[c]++;
     end
     if (expected.beat == 0) begin
       last_beat0_cycle[c] = cycle;
@@ -119,6 +123,9 @@ module ime_tb_host
 
         // request side
         if (req_valid[c] && req_ready[c]) begin
+          if (!current[c].write) begin
+            last_read_taken_cycle[c] = cycle;
+          end
           if (!current[c].write || beat[c] == 3) begin
             admit(c, current[c]);
             host_busy[c] = 1'b0;

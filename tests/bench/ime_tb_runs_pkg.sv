@@ -264,6 +264,14 @@ package ime_tb_runs_pkg;
       clocks(64);
     endtask
 
+    // from reset values: no region, so every line below the carve-out is plaintext
+    static task configure_plain();
+      carve_base = PLAIN_CARVE;
+      csr_write(CARVE_BASE, {4'd0, PLAIN_CARVE});
+      csr_write(CONTROL, 32'd1);
+      clocks(64);
+    endtask
+
     // every request answered, both links quiet
     static task drain(input string when, input int timeout_cycles = 20000);
       longint unsigned start;
@@ -846,6 +854,77 @@ package ime_tb_runs_pkg;
       end
     endtask
 
+    // ready high for one to three cycles, then low for 120 to 330, eight times over
+    static function string sparse_ready();
+      string pattern;
+      int high;
+      int low;
+      pattern = "";
+      for (int burst = 0; burst < 8; burst++) begin
+        high = $urandom_range(3, 1);
+        low = $urandom_range(330, 120);
+        for (int i = 0; i < high + low; i++) begin
+          pattern = {pattern, i < high ? "1" : "0"};
+        end
+      end
+      return pattern;
+    endfunction
+
+    // Five dirty check lines per channel are flushed while scheduler ready comes for one to three cycles in 120 to
+    // 330. Flush done must wait for the last write-back beat, because the core reset that follows it drops a held one.
+    static task flush_with_held_write_backs();
+      logic [511:0] written [CHANNELS][5];
+      logic [7:0] holding;
+      configure_plain();
+      for (int c = 0; c < CHANNELS; c++) begin
+        for (int i = 0; i < 5; i++) begin
+          written[c][i] = random_line();
+          host_write(c, 28'h200 + 28'(8 * i + c), written[c][i]);
+        end
+      end
+      drain("held flush set-up");
+
+      for (int c = 0; c < CHANNELS; c++) begin
+        sched_ready_pattern[c] = sparse_ready();
+      end
+      clear_stall_counts();
+      csr_write(CONTROL, 32'd3);
+      wait_flush(20000);
+      holding = seen_sched_req_valid;
+      if (holding !== 8'h00) begin
+        fail($sformatf("held flush: STATUS shows flush done while scheduler request valid is %b", holding));
+      end
+      void'(compare_dram(1'b1, "held flush done"));
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (sched_write_back_stalls[c] == 0) begin
+          fail($sformatf("held flush: channel %0d never held a write-back beat", c));
+        end
+        sched_ready_pattern[c] = "";
+      end
+
+      // nothing may be lost to the reset
+      core_reset_all(32);
+      configure_plain();
+      for (int c = 0; c < CHANNELS; c++) begin
+        error_beats[c] = 0;
+        for (int i = 0; i < 5; i++) begin
+          host_read(c, 28'h200 + 28'(8 * i + c));
+        end
+      end
+      drain("reads after the held flush");
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (error_beats[c] != 0) begin
+          fail($sformatf("held flush: channel %0d read back %0d beats with the error flag", c, error_beats[c]));
+        end
+        for (int i = 0; i < 5 && i < received_lines[c].size(); i++) begin
+          if (received_lines[c][i] !== written[c][i]) begin
+            fail($sformatf("held flush: channel %0d line %h read back %h, written %h", c, 28'h200 + 28'(8 * i + c),
+                           received_lines[c][i], written[c][i]));
+          end
+        end
+      end
+    endtask
+
     // one error pattern per line, lines in separate check lines
     static task inject_pattern(input int channel, input logic [27:0] line, input int kind, input int word);
       int first;
@@ -961,6 +1040,23 @@ package ime_tb_runs_pkg;
       log_clear();
       clocks(32);
       check_logs("after ERR_CLEAR");
+
+      // a corrected word in each of 96 lines, read on all channels at once at the full rate
+      host_stall_percent = 0;
+      sched_stall_percent = 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        for (int i = 0; i < 96; i++) begin
+          line = PLAIN_LINES + 28'hA000 + 28'(i);
+          preload(c, line, random_line());
+          inject(c, line, 64 * $urandom_range(7) + $urandom_range(63), 1'b0);
+        end
+        read_back(c, PLAIN_LINES + 28'hA000, 96);
+      end
+      drain("corrected words on every channel");
+
+      // the last records may still be on the collection lane
+      clocks(200);
+      check_logs("corrected words on every channel");
       void'(compare_dram(1'b0, "errors"));
     endtask
 
@@ -1281,11 +1377,47 @@ package ime_tb_runs_pkg;
         end
       end
       void'(compare_dram(1'b0, "stream"));
+
+      csr_write(CONTROL, 32'd3);
+      wait_flush(20000);
+      void'(compare_dram(1'b1, "stream after flush"));
+      core_reset_all(32);
+      configure_plain();
+      read_among_missing_writes();
+      void'(compare_dram(1'b0, "writes missing the cache"));
+    endtask
+
+    // One read in a stream of plaintext full writes at the host rate. Each write has a check line of its own, so
+    // it misses the cache and, once the cache is full, evicts a dirty line. The read must not wait for the stream.
+    static task read_among_missing_writes();
+      longint unsigned start;
+      longint unsigned waited;
+      int line;
+      int answered;
+      answered = reads_done[0];
+      for (line = 0; line < 20; line++) begin
+        host_write(0, 28'h2_0000 + 28'(8 * line), random_line());
+      end
+      preload(0, 28'h40, random_line());
+      host_read(0, 28'h40);
+      start = cycle;
+      while (cycle - start < 8000) begin
+        while (host_queue[0].size() < 3) begin
+          host_write(0, 28'h2_0000 + 28'(8 * line), random_line());
+          line++;
+        end
+        @(clock_tick);
+      end
+      drain("writes missing the cache");
+      waited = last_beat0_cycle[0] - last_read_taken_cycle[0];
+      $display("read among %0d writes missing the cache: first beat %0d cycles after the request", line, waited);
+      if (reads_done[0] != answered + 1 || waited > 1000) begin
+        fail($sformatf("read among writes missing the cache answered %0d cycles after the request, over 1000", waited));
+      end
     endtask
 
     // core reset also returns the bench's copy of the configuration to its reset state
-    static task core_reset_all(input int length);
-      core_reset(length);
+    static function void forget_configuration();
       for (int r = 0; r < 4; r++) begin
         region[r] = '0;
       end
@@ -1294,6 +1426,11 @@ package ime_tb_runs_pkg;
       tweak_key = '0;
       next_data_key = '0;
       next_tweak_key = '0;
+    endfunction
+
+    static task core_reset_all(input int length);
+      core_reset(length);
+      forget_configuration();
     endtask
 
     static task mixed_traffic(input int count);
@@ -1383,6 +1520,27 @@ package ime_tb_runs_pkg;
         end
         if (rdata === 32'd0 && error === 1'b0 && k % 4 == 0 && k < 2) begin
           fail("core reset: read answered 0 without error before the reset");
+        end
+      end
+
+      // core reset while ID is read, at 60 offsets after csr_req rises: either the ID or an error with zero data
+      for (int k = 0; k < 60; k++) begin
+        fork
+          csr_access(1'b0, ID, '0, rdata, error);
+          begin
+            @(csr_raised);
+            #(0.5ns * k);
+            core_rst_n = 1'b0;
+            clocks(32);
+            adopt_dram();
+            forget_configuration();
+            #0.41ns;
+            core_rst_n = 1'b1;
+          end
+        join
+        clocks(4);
+        if (!(rdata === ID_VALUE && error === 1'b0) && !(rdata === 32'h0 && error === 1'b1)) begin
+          fail($sformatf("core reset %0.1f ns after csr_req: ID read returned %h error %b", 0.5 * k, rdata, error));
         end
       end
 
@@ -1594,6 +1752,8 @@ package ime_tb_runs_pkg;
       core_reset_all(40);
       csr_expect(STATUS, 32'h0, 32'h0000_ff07);
       csr_expect(CARVE_BASE, 32'h0);
+      flush_with_held_write_backs();
+      core_reset_all(32);
       configure(random_key(), random_key());
       for (int c = 0; c < CHANNELS; c++) begin
         read_back(c, PLAIN_LINES, 16);

@@ -20,6 +20,7 @@ package ime_tb_state_pkg;
 
   // memory map used by every run
   localparam logic [27:0] DEFAULT_CARVE = 28'hE38_E38E;
+  localparam logic [27:0] PLAIN_CARVE = 28'h080_0000;
   localparam logic [27:0] ENCRYPTED_LINES = 28'h000_1000;
   localparam logic [27:0] PLAIN_LINES = 28'h010_1000;
   localparam logic [27:0] OVERLAP_LINES = 28'h018_1000;
@@ -69,6 +70,7 @@ package ime_tb_state_pkg;
   logic csr_result_error;
   bit csr_abort_on_reset = 1'b0;
   bit csr_aborted = 1'b0;
+  event csr_raised;
 
   // TAP steps, served by the TAP driver
   logic tap_step_tms;
@@ -251,6 +253,8 @@ package ime_tb_state_pkg;
   int writes_accepted [CHANNELS];
   longint unsigned last_response_cycle [CHANNELS];
   longint unsigned last_beat0_cycle [CHANNELS];
+  longint unsigned last_read_taken_cycle [CHANNELS];
+  int error_beats [CHANNELS];
 
   function automatic void host_read(input int channel, input logic [27:0] line, input int gap = 0);
     host_command_t command;
