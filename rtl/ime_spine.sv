@@ -53,6 +53,7 @@ module ime_spine
 
   // westward lane and status, index CHANNELS idle
   logic [CHANNELS:0]             west_valid;
+  logic [CHANNELS:0]             west_turn;
   logic [CHANNELS:0][1:0]        west_kind;
   logic [CHANNELS:0][CHAN_W-1:0] west_chan;
   logic [CHANNELS:0][3:0]        west_count;
@@ -120,6 +121,7 @@ module ime_spine
 
   // east end
   assign west_valid[CHANNELS] = 1'b0;
+  assign west_turn[CHANNELS] = 1'b0;
   assign west_kind[CHANNELS] = '0;
   assign west_chan[CHANNELS] = '0;
   assign west_count[CHANNELS] = '0;
@@ -146,11 +148,13 @@ module ime_spine
       .bc_out_addr     (east_addr[c+1]),
       .bc_out_data     (east_data[c+1]),
       .lane_in_valid   (west_valid[c+1]),
+      .lane_in_turn    (west_turn[c+1]),
       .lane_in_kind    (west_kind[c+1]),
       .lane_in_chan    (west_chan[c+1]),
       .lane_in_count   (west_count[c+1]),
       .lane_in_line    (west_line[c+1]),
       .lane_out_valid  (west_valid[c]),
+      .lane_out_turn   (west_turn[c]),
       .lane_out_kind   (west_kind[c]),
       .lane_out_chan   (west_chan[c]),
       .lane_out_count  (west_count[c]),

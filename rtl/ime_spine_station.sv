@@ -17,11 +17,13 @@ module ime_spine_station
   output logic [31:0]               bc_out_data,
 
   input  logic                      lane_in_valid,
+  input  logic                      lane_in_turn,
   input  logic [1:0]                lane_in_kind,
   input  logic [CHAN_W-1:0]         lane_in_chan,
   input  logic [3:0]                lane_in_count,
   input  logic [LINE_W-1:0]         lane_in_line,
   output logic                      lane_out_valid,
+  output logic                      lane_out_turn,
   output logic [1:0]                lane_out_kind,
   output logic [CHAN_W-1:0]         lane_out_chan,
   output logic [3:0]                lane_out_count,
@@ -102,7 +104,8 @@ module ime_spine_station
   assign bc_out_valid = bc_valid_q & rst_n;
 
   // collection lane, one slot in eight for each channel, named by the slot's tag
-  // only the named channel fills a slot, so a record never waits for through traffic and no slot is contended
+  // only the named channel fills a slot, so a record never waits for through traffic and no slot is contended.
+  // the station to the east compares the tag a cycle early, so the partition's ready comes from a flop
   logic [CHAN_W-1:0] slot_chan;
   logic              own_slot;
 
@@ -118,12 +121,25 @@ module ime_spine_station
     end
 
     assign slot_chan = slot_count;
+    assign own_slot = slot_count == CHAN_W'(CHANNEL);
   end else begin : gen_slot_relay
     assign slot_chan = lane_in_chan;
+    assign own_slot = lane_in_turn;
   end
 
-  assign own_slot = slot_chan == CHAN_W'(CHANNEL);
   assign evt_ready = rst_n & own_slot;
+
+  if (CHANNEL > 0) begin : gen_turn
+    always_ff @(posedge clk) begin
+      if (!rst_n || clear) begin
+        lane_out_turn <= 1'b0;
+      end else begin
+        lane_out_turn <= slot_chan == CHAN_W'(CHANNEL - 1);
+      end
+    end
+  end else begin : gen_no_turn
+    assign lane_out_turn = 1'b0;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin

@@ -67,6 +67,7 @@ module ime_top_units_tb;
   logic              rec_valid;
   logic [1:0]        rec_kind;
   logic [CHAN_W-1:0] rec_chan;
+  logic [3:0]        rec_count;
   logic [LINE_W-1:0] rec_line;
 
   logic [CHANNELS-1:0]      status_key_pending;
@@ -162,6 +163,7 @@ module ime_top_units_tb;
     .rec_valid          (rec_valid),
     .rec_kind           (rec_kind),
     .rec_chan           (rec_chan),
+    .rec_count          (rec_count),
     .rec_line           (rec_line),
     .status_key_pending (status_key_pending),
     .status_flush_done  (status_flush_done),
@@ -229,6 +231,7 @@ module ime_top_units_tb;
     .rec_valid          (rec_valid),
     .rec_kind           (rec_kind),
     .rec_chan           (rec_chan),
+    .rec_count          (rec_count),
     .rec_line           (rec_line),
     .status_key_pending (status_key_pending),
     .status_flush_done  (status_flush_done),
@@ -286,7 +289,7 @@ module ime_top_units_tb;
     assign model_region_base[c] = config_seen[8];
     assign evt_valid[c] = sent < evt_goal[c];
     assign evt_kind[c] = 2'(sent % 3);
-    assign evt_data[c] = 32'(1000 * c + sent);
+    assign evt_data[c] = {4'd1, 28'(1000 * c + sent)};
 
     function automatic logic [13:0] expected_op(input int index);
       int background;
@@ -562,7 +565,7 @@ module ime_top_units_tb;
     evt_goal[0] = 7;
     evt_goal[3] = 5;
     evt_goal[7] = 4;
-    repeat (60) @(posedge clk);
+    repeat (120) @(posedge clk);
     csr_read_expect(12'h100, 32'd3, 1'b0);
     csr_read_expect(12'h104, 32'd2, 1'b0);
     csr_read_expect(12'h108, 32'd2, 1'b0);
