@@ -69,7 +69,7 @@ synchronizer's output. The TAP clears asynchronously on ``tap_trst_n`` as
 IEEE 1149.1 requires, and its registers are not scanned.
 
 The sign-off modes are ``func``, ``shift`` (``test_mode`` and ``scan_en`` high,
-core and register clocks at 100 MHz), ``capture`` (``test_mode`` high,
+core and register clocks at 100 MHz from one edge), ``capture`` (``test_mode`` high,
 ``scan_en`` low, functional clocks) and ``mbist`` (functional clocks, the MBIST
 controller owns every macro). The TAP runs at 50 MHz in every mode.
 
@@ -316,7 +316,13 @@ the top's own flops, a lockup latch and one partition chain, so every chain
 has the same length within one or two flops. Chains are ordered by
 placement, and a lockup latch sits at every change of clock domain, at every
 entry into a partition and on the hops from the west block into the bands.
-TAP registers are not scanned.
+Each lockup latch is clocked by the run that it follows. TAP registers are
+not scanned.
+
+In shift the tester drives ``clk`` and ``reg_clk`` from one source, so their
+rising edges leave the pins together. The hops between the two clocks are
+timed for setup and hold in the ``shift`` mode like paths in one clock, and
+a lockup latch gives each of them half a period of hold margin.
 
 Scan entry clears the keys and everything from which a key could be
 computed. The stored keys are not scanned and clear asynchronously on

@@ -63,13 +63,13 @@ reason = "the chains are swapped in and stitched after placement, and the RTL le
 [[crossing]]
 scheme = "other"
 modes = ["shift"]
-from = ["rst_n", "reg_rst_n", "tap_trst_n", "scan_lockup_*", "u_csr_if.*", "u_regs.*", "u_spine.*", "u_mbist.*", "u_scan_clear.*", "u_tap.start_toggle", "u_tap.clear_toggle"]
+from = ["rst_n", "reg_rst_n", "tap_trst_n", "scan_lockup_*", "u_csr_if.*", "u_mbist.*", "u_scan_clear.*", "u_tap.start_toggle", "u_tap.clear_toggle"]
 reason = "in shift every scanned flop, synchronizer stages included, loads the flop before it in its chain, and a chain changes clock only through a lockup latch. scan_shift_en is set from clear_done before the first shift and holds. Both resets reach the flops through the synchronizers' bypass and change only with the clocks stopped. The TAP does not shift, so its reset and toggles reach the chains only as scan data in the memory test's toggle synchronizer"
 
 [[crossing]]
 scheme = "other"
-from = ["scan_lockup_*", "u_csr_if.*", "u_regs.*", "u_spine.*", "u_mbist.*"]
-to = ["scan_lockup_*", "scan_out*", "gen_channel*.u_channel.scan_in*"]
+from = ["scan_lockup_*", "u_csr_if.*"]
+to = ["scan_out*", "gen_channel*.u_channel.scan_in*"]
 reason = "scan paths only. No flop reads a lockup latch or scan_out while scan_en is low, and the partitions ignore scan_in outside shift"
 
 [[crossing]]

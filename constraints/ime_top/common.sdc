@@ -96,12 +96,19 @@ set_output_delay {*}$tck_mean -max $tap_budget [get_ports tap_tdo]
 set_output_delay {*}$tck_mean -min 0 [get_ports tap_tdo]
 
 # scan ports
-# the chains pass through both core domains, and a hop onto reg_clk is a crossing bounded below, so the ports count from clk alone
+# the chains pass through both core domains, and outside shift a hop onto reg_clk is a crossing bounded below, so the ports count from clk
 set scan_budget [expr {0.4 * $clk_period}]
 set_input_delay {*}$clk_mean -max $scan_budget [get_ports {scan_in* scan_en test_mode}]
 set_input_delay {*}$clk_mean -min 0 [get_ports {scan_in* scan_en test_mode}]
 set_output_delay {*}$clk_mean -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$clk_mean -min 0 [get_ports scan_out*]
+if {$ime_mode eq "shift"} {
+  # a chain ends on a run of either clock, and its output is timed from the registers of the clock that launches it
+  set_output_delay {*}$reg_clk_mean -max $scan_budget [get_ports scan_out*] -add_delay
+  set_output_delay {*}$reg_clk_mean -min 0 [get_ports scan_out*] -add_delay
+  set_false_path -from [get_clocks clk] -through [get_ports scan_out*] -to [get_clocks reg_clk]
+  set_false_path -from [get_clocks reg_clk] -through [get_ports scan_out*] -to [get_clocks clk]
+}
 
 # resets
 switch $ime_mode {
@@ -142,10 +149,19 @@ if {$ime_mode eq "flow"} {
 # clock crossings
 set fast_bound [expr {min($clk_period, $reg_clk_period)}]
 # clk, reg_clk and tck are unrelated, so every crossing goes through a synchronizer or waits on one
-set_max_delay $fast_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
-set_max_delay $fast_bound -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+if {$ime_mode eq "shift"} {
+  # the tester drives clk and reg_clk from one edge in shift, so the chains' hops between them are timed as in one clock.
+  # the scanned flops take SI while scan_en is high, so only their functional D inputs keep the crossings' hold exception
+  foreach {from to} {clk reg_clk reg_clk clk} {
+    set functional_inputs [get_pins -of_objects [all_registers -clock $to] -filter "direction == input && name == D"]
+    set_false_path -hold -from [get_clocks $from] -to $functional_inputs
+  }
+} else {
+  set_max_delay $fast_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+  set_max_delay $fast_bound -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+  set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+}
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]

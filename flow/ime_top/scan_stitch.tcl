@@ -45,7 +45,8 @@ set suffix [string range $sample [string first _ASAP7 $sample] end]
 # each chain ends in the west block next to its scan_out pin, so that no partition output crosses the strip to a port
 # both long hops leave or reach a run on reg_clk, because one core cycle is too short for 1.3 mm with a lockup on the way
 # the west block's run on the bands' clock comes first, then half of its runs on other clocks, and the other half after the band run
-set band_clock [expr {$bands == {} ? "" : [clock_root [lindex [lindex $bands 0] 1]]}]
+set band_flop [lindex [lindex $bands 0] 1]
+set band_clock [expr {$bands == {} ? "" : [clock_root $band_flop]}]
 set roots [lsort [dict keys $west]]
 set head_roots [lsearch -all -inline -exact $roots $band_clock]
 set tail_roots [lsearch -all -inline -not -exact $roots $band_clock]
@@ -62,8 +63,8 @@ proc append_run { block suffix chain items_name previous_name latches_name run }
   # a run ends at a lockup latch or a port, and neither may hang on a synchronizer's first stage
   set run [settle_chain_end $run $::env(SCAN_END_AVOID)]
   if { $previous != "" } {
-    # the latch takes the clock of the run that it leads into
-    lappend items [lockup_latch $block $suffix [lindex $run 0] [lindex $run 0] "scan_lockup_${chain}_$latches"]
+    # the latch takes the clock of the run that it follows, so it holds the old bit for half a period whichever clock comes later
+    lappend items [lockup_latch $block $suffix $previous [lindex $run 0] "scan_lockup_${chain}_$latches"]
     incr latches
   }
   set items [concat $items $run]
@@ -123,7 +124,7 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   set first [lindex [concat $run {*}$tail_runs] 0]
   if { $first != "" } {
     # the partition has no CLK pin, and its chain runs on the bands' clock
-    lappend rest [lockup_latch $block $suffix $first $first "scan_lockup_${chain}_$latches"]
+    lappend rest [lockup_latch $block $suffix $band_flop $first "scan_lockup_${chain}_$latches"]
     incr latches
   }
   set previous ""
