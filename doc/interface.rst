@@ -388,7 +388,11 @@ Key commit
   channel stops admitting encrypted requests, drains its encrypted lines and
   stored tweaks, switches to the new keys and resumes. ``STATUS`` bit 0 stays
   high until every channel has switched. The drain takes at most
-  ``16 * 90 / R + L`` core cycles after the commit reaches the channel.
+  ``21 * (L + 20) + 16 * 90 / R`` core cycles after the commit reaches the
+  channel while the host takes response beats, even when every request
+  admitted before the commit misses the check-line cache. Plaintext requests
+  admitted after it use the same cache and can lengthen the drain beyond this
+  figure.
 
 Flush
   A flush writes back every dirty check line. It is required before a planned

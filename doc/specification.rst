@@ -91,9 +91,9 @@ addition with the key step beside them. A block therefore spends 20 cycles
 in the ring, the ring holds ``2R`` blocks, and it completes ``R`` blocks
 every 10 cycles. A line is five blocks (the tweak and four data blocks), so
 an encrypted line occupies the ring for ``50 / R`` cycles and a partial
-write, which deciphers and enciphers, for ``90 / R``. Each slot carries its
-own round count, so blocks enter and leave at any round boundary and the
-rate holds at ``R = 3`` too.
+write, which deciphers and enciphers, for ``90 / R``. The rates hold at
+``R = 1``. At ``R = 3`` the four engine slots limit an encrypted read to about
+16.8 cycles, a full write to 17.8 and a partial write to 35 at ``L = 48``.
 
 .. list-table::
    :header-rows: 1
