@@ -116,7 +116,8 @@ each with ``host_rsp_data`` and ``host_rsp_error``.
 A write request is four beats with ``host_req_write`` high, all of one line,
 beat ``k`` carrying address bits ``[5:4]`` equal to ``k``. Each beat carries
 its own byte mask. Writes are posted and get no response. A write whose beats
-break these rules has an undefined effect on its own line only.
+break these rules has an undefined effect on its own line only. No other
+request may come between the four beats of a write, though idle cycles may.
 
 Read responses come back in request order on each channel, whatever the
 region or the cache state of each line. The host must accept response beats
@@ -132,7 +133,8 @@ write-backs on one link.
 * A read is one beat with ``sched_req_write`` low, a line-aligned address, and
   zero data and mask.
 * A write is four beats of one line in beat order with ``sched_req_write``
-  high. Bytes whose mask bit is low must not be written to DRAM.
+  high, and beat ``k`` carries address bits ``[5:4]`` equal to ``k``. Bytes
+  whose mask bit is low must not be written to DRAM.
 * The scheduler returns four beats for each read, in request order. The
   engine keeps ``sched_rsp_ready`` high except while ``rst_n`` is low and
   for up to four cycles after it rises, because space for every read's data
@@ -269,7 +271,8 @@ Ordering and shared resources
        channel then stays closed until a core reset.
    * - MBIST start and host traffic
      - As for flush, then the memories are tested. At MBIST end the check-line
-       cache is empty and the host link opens again.
+       cache is empty and the host link opens again. A link closed by a flush
+       stays closed until the core reset.
 
 Throughput and latency
 ----------------------
@@ -436,7 +439,7 @@ falling edge of ``tck``. The instruction register is 4 bits wide and loads
 An MBIST run applies March C- with four data backgrounds to all 32 macros at
 once and takes under 20,000 core cycles from the start to done. It first
 closes the host links and writes back the check-line caches as a flush does,
-and opens them again at the end with the caches empty.
+and ends with the caches empty.
 
 Scan entry
 ----------
@@ -447,6 +450,10 @@ cleared over a few core and register clock cycles. Shifting is enabled only
 after that, so the first shift must wait 64 core cycles after ``test_mode``
 rises, with ``reg_clk`` running. With ``reg_clk`` stopped the top's scan
 chains never shift. Two scan dumps taken after different keys are equal.
+
+Shifting leaves every scanned register arbitrary. After ``test_mode`` falls,
+``rst_n`` and ``reg_rst_n`` must be asserted for their minimum lengths before
+the engine is used.
 
 Resets
 ------
