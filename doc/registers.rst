@@ -345,7 +345,7 @@ cycles.
      - Action
    * - start
      - 1
-     - The start is seen, ``STATUS`` bit 2 rises, done and pass clear.
+     - The start is seen, ``STATUS`` bit 2 rises, done clears.
    * - enter
      - 1
      - Broadcasts ``ENTER``.
@@ -365,21 +365,25 @@ cycles.
      - Waits until the last compare has come back over the spine.
    * - collect
      - 1
-     - Copies the channels' ``bist_fail`` into the map.
+     - Copies the channels' ``bist_fail`` into the map, and sets pass if it
+       is zero.
    * - exit
      - 1
-     - Broadcasts ``EXIT``, sets done, and sets pass if the map is zero.
+     - Broadcasts ``EXIT``.
+   * - finish
+     - 1
+     - Sets done.
 
-The phases add up to ``10,309`` core cycles from the start to done with a
+The phases add up to ``10,310`` core cycles from the start to done with a
 quiesce phase of one cycle, and each further cycle of quiescing adds one. An
 idle partition reports quiesced 68 cycles after ``ENTER`` reaches it, because
 its check-line cache walks all 64 lines, and the report of channel 7 reaches
 the controller 87 cycles after the enter phase. On an idle engine the quiesce
-phase therefore lasts 55 cycles and a run takes 10,363 core cycles. The start
+phase therefore lasts 55 cycles and a run takes 10,364 core cycles. The start
 itself is seen three to four core cycles after Update-DR. In the march, ``r``
 and ``w`` of one address go out in consecutive cycles, and ``⇓`` runs from
 address 255 down to 0. A read expects and a write stores value ``v`` XOR the
-background pattern. The partitions leave BIST mode up to 10 cycles after
+background pattern. The partitions leave BIST mode up to 9 cycles after
 done rises, as ``EXIT`` travels the spine.
 
 Scan entry
