@@ -283,9 +283,9 @@ has been corrected. An uncorrectable beat of a read is returned with
 Each kind has a waiting register that counts its events and keeps the line
 of the latest. An output register takes the waiting kinds in turn and offers
 one record (``evt_kind``, with the count in ``evt_data[31:28]`` and the line
-in ``evt_data[27:0]``) to the collection lane, which takes it in the
-channel's own slot, one cycle in eight. A waiting kind is therefore loaded
-within 17 cycles. A corrected or uncorrectable event comes at most once in
+in ``evt_data[27:0]``) to the spine station, which holds one record and
+sends it in the channel's own slot of the collection lane, one cycle in
+eight. A waiting kind is therefore loaded within 17 cycles. A corrected or uncorrectable event comes at most once in
 four cycles, and a carve-out request waits at the host port while its kind
 holds a count of 12 or more, so no count passes 15 and every event reaches
 the register block.

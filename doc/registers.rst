@@ -177,11 +177,12 @@ Error logs
 
 Each partition counts its corrected errors, uncorrectable errors and host
 accesses to the carve-out, and sends them as records of one kind with a
-count of 1 to 15 and the line of the latest event. The collection lane gives
-each channel one cycle in eight, tagged with the channel number, so no
-channel waits for another's records. The register block adds the count of
+count of 1 to 15 and the line of the latest event. Each spine station holds
+one record of its partition, and the collection lane gives each channel one
+cycle in eight, tagged with the channel number, so no channel waits for
+another's records. The register block adds the count of
 one record per cycle to the channel's count of that kind, saturating, and
-replaces the channel's ``ERR_LAST``. An event reaches the counts within 40
+replaces the channel's ``ERR_LAST``. An event reaches the counts within 45
 core cycles. When one line access logs a corrected and an uncorrectable
 word, the order of the two records is not defined, so ``ERR_LAST`` may end
 with either. A record of kind 3 updates ``ERR_LAST`` alone. An ``ERR_CLEAR`` write that meets a record in the same

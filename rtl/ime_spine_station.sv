@@ -105,7 +105,7 @@ module ime_spine_station
 
   // collection lane, one slot in eight for each channel, named by the slot's tag
   // only the named channel fills a slot, so a record never waits for through traffic and no slot is contended.
-  // the station to the east compares the tag a cycle early, so the partition's ready comes from a flop
+  // the station to the east compares the tag a cycle early, so the slot's owner is known from a flop
   logic [CHAN_W-1:0] slot_chan;
   logic              own_slot;
 
@@ -127,7 +127,31 @@ module ime_spine_station
     assign own_slot = lane_in_turn;
   end
 
-  assign evt_ready = rst_n & own_slot;
+  // the partition's record waits here for the slot, so the partition's handshake stays local to the station
+  logic              record_valid;
+  logic [1:0]        record_kind;
+  logic [3:0]        record_count;
+  logic [LINE_W-1:0] record_line;
+
+  assign evt_ready = rst_n & !record_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      record_valid <= 1'b0;
+    end else if (evt_valid && !record_valid) begin
+      record_valid <= 1'b1;
+    end else if (own_slot) begin
+      record_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (evt_valid && !record_valid) begin
+      record_kind <= evt_kind;
+      record_count <= evt_count;
+      record_line <= evt_line;
+    end
+  end
 
   if (CHANNEL > 0) begin : gen_turn
     always_ff @(posedge clk) begin
@@ -146,16 +170,16 @@ module ime_spine_station
       lane_out_valid <= 1'b0;
       lane_out_chan <= '0;
     end else begin
-      lane_out_valid <= own_slot ? evt_valid : lane_in_valid;
+      lane_out_valid <= own_slot ? record_valid : lane_in_valid;
       lane_out_chan <= slot_chan;
     end
   end
 
   always_ff @(posedge clk) begin
     if (own_slot) begin
-      lane_out_kind <= evt_kind;
-      lane_out_count <= evt_count;
-      lane_out_line <= evt_line;
+      lane_out_kind <= record_kind;
+      lane_out_count <= record_count;
+      lane_out_line <= record_line;
     end else begin
       lane_out_kind <= lane_in_kind;
       lane_out_count <= lane_in_count;
