@@ -151,10 +151,11 @@ set fast_bound [expr {min($clk_period, $reg_clk_period)}]
 # clk, reg_clk and tck are unrelated, so every crossing goes through a synchronizer or waits on one
 if {$ime_mode eq "shift"} {
   # the tester drives clk and reg_clk from one edge in shift, so the chains' hops between them are timed as in one clock.
-  # the scanned flops take SI while scan_en is high, so only their functional D inputs keep the crossings' hold exception
+  # the scanned flops take SI while scan_en is high, so their functional D inputs keep the crossings' hold exception,
+  # and so do their SE inputs, whose internal scan enable is set before the first shift and holds
   foreach {from to} {clk reg_clk reg_clk clk} {
-    set functional_inputs [get_pins -of_objects [all_registers -clock $to] -filter "direction == input && name == D"]
-    set_false_path -hold -from [get_clocks $from] -to $functional_inputs
+    set held_inputs [get_pins -of_objects [all_registers -clock $to] -filter "direction == input && (name == D || name == SE)"]
+    set_false_path -hold -from [get_clocks $from] -to $held_inputs
   }
 } else {
   set_max_delay $fast_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]

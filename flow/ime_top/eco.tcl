@@ -36,21 +36,17 @@ set ::balance_on_estimates 0
 set_cmd_units -time ps
 source [file join [file dirname [info script]] balance_stations.tcl]
 set_cmd_units -time ns
-# design repair keeps off the weak cells, as the flow does, since one delay cell it chose drove a reset branch at 0.79 ns
-# slew (run top-eco-18), and it runs again after the setup repair, whose downsizing the slew limits do not bound
+# design and setup repair keep off the weak cells, as the flow does: a delay cell that they chose or sized down to
+# drove long wires at up to 0.79 ns slew (runs top-eco-18 and top-eco-20). Hold repair may use them again
 set weak_cells [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7*}]
-proc repair_slews { weak_cells } {
-  set_dont_use $weak_cells
-  repair_design -slew_margin 30 -cap_margin 30 -max_wire_length $::env(TOP_MAX_WIRE_LENGTH)
-  unset_dont_use $weak_cells
-}
-repair_slews $weak_cells
+set_dont_use $weak_cells
+repair_design -slew_margin 30 -cap_margin 30 -max_wire_length $::env(TOP_MAX_WIRE_LENGTH)
 # setup first, then hold with setup kept 10 ps clear: hold buffers alone had left 68 data ends and 5 outputs
 # a few ps short at SS once extracted (run top-eco-7). Setup repair aims past that margin (ECO_SETUP_MARGIN, 20 ps),
 # set when flat timing read port paths into the partitions 15 ps worse than their views (trial outline-2); most of
 # such a gap came from the flat check's own reference register (run top-eco-10), and a margin of 45 ps changed nothing
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-repair_slews $weak_cells
+unset_dont_use $weak_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.010 -max_buffer_percent 50 -verbose
 # narrow windows: hold buffers to the low threshold voltage, then buffers ahead of the ends still short of hold
 source [file join [file dirname [info script]] eco_windows.tcl]
