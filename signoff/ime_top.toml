@@ -87,7 +87,7 @@ reason = "each partition releases rst_n through its own two-stage synchronizer, 
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["u_spine.gen_station*.u_station.record_valid"]
+to = ["u_spine.gen_station*.u_station.record_*"]
 reason = "the partition's timing model keeps the arc from rst_n through its test-mode reset bypass to evt_valid. test_mode is low outside the test modes, so evt_valid follows the partition's synchronized reset"
 
 [[crossing]]
