@@ -324,8 +324,9 @@ toggles, the MBIST controller takes a change of a toggle only when the
 synchronized ``tap_trst_n`` was high before and after it. Done, pass and the
 map are held in core registers and reach ``tck`` through a synchronizer
 each. Pass and the map are written two core cycles before done rises and
-change only at the end of a run. A start, a clear or ``rst_n`` drops done
-alone, so every capture with done set shows the run's pass bit and map. A
+change only at the end of a run. A start or a clear drops done alone, and
+``rst_n`` clears pass and the map two core cycles after done, so every
+capture with done set shows the run's pass bit and map. A
 start while a run is in progress is ignored, and so is a clear.
 
 MBIST

@@ -194,9 +194,18 @@ module ime_mbist
   assign bc_kind = BC_MBIST;
   assign bc_addr = '0;
 
-  // results: pass and the map change only while done is low, two cycles before it rises
-  // they have no reset, so a core reset drops done alone and tck never sees done with a changed result
-  logic finish;
+  // results: pass and the map change only while done is low, two cycles before it rises,
+  // and a core reset clears them two cycles after it drops done, so tck never sees done with a changed result
+  logic       finish;
+  logic [1:0] reset_age;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_age <= '0;
+    end else begin
+      reset_age <= {reset_age[0], 1'b1};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -219,7 +228,10 @@ module ime_mbist
   end
 
   always_ff @(posedge clk) begin
-    if (state == BIST_COLLECT) begin
+    if (reset_age[1]) begin
+      fail_map <= '0;
+      pass <= 1'b0;
+    end else if (state == BIST_COLLECT) begin
       fail_map <= status_bist_fail;
       pass <= status_bist_fail == '0;
     end

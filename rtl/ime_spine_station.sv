@@ -146,7 +146,11 @@ module ime_spine_station
   end
 
   always_ff @(posedge clk) begin
-    if (evt_valid && !record_valid) begin
+    if (!rst_n || clear) begin
+      record_kind <= '0;
+      record_count <= '0;
+      record_line <= '0;
+    end else if (evt_valid && !record_valid) begin
       record_kind <= evt_kind;
       record_count <= evt_count;
       record_line <= evt_line;

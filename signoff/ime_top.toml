@@ -116,7 +116,7 @@ reason = "toggles from the TAP and its reset into the memory test"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_mbist.done*", "u_mbist.pass*", "u_mbist.fail_map*"]
-reason = "memory test status into tck. Pass and the map change only while done is low, two core cycles before it rises, and a start, a clear or the core reset drops done alone, so no capture with done set holds a changing result"
+reason = "memory test status into tck. Pass and the map change only while done is low, two core cycles before it rises, a start or a clear drops done alone, and the core reset clears pass and the map two core cycles after done, so no capture with done set holds a changing result"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -340,6 +340,87 @@ foreach chain $chains {
     }
   }
 }
+# With its lockup latches only at the partition entries, reg_clk's tree reached them 165 ps after its earliest
+# register at SS on extracted parasitics, and the west block's registers lay 1.1 ns into the tree (run top-eco-22).
+# On extracted parasitics only, the registers' leaves that are later than 40 ps before the latest latch are left,
+# and every other leaf gets delay buffers after its driver, as many as bring its mean nearest that point; a register
+# that shares its leaf with a latch gets them ahead of its own clock pin.
+if { !$::balance_on_estimates } {
+  set latest_latch ""
+  foreach pin [all_registers -clock_pins -clock reg_clk -level_sensitive] {
+    if { [string match scan_lockup_* [get_full_name [get_cells -of_objects $pin]]] } {
+      set arrival [get_property $pin arrival_max_rise]
+      if { $latest_latch == "" || $arrival > $latest_latch } {
+        set latest_latch $arrival
+      }
+    }
+  }
+  set leaves [dict create]
+  foreach pin [all_registers -clock_pins -clock reg_clk -edge_triggered] {
+    set iterm [[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm CLK]
+    dict lappend leaves [[$iterm getNet] getName] [list $iterm $pin]
+  }
+  set lifted_leaves 0
+  set lifted_pins 0
+  if { $latest_latch != "" } {
+    set register_target [expr {$latest_latch - 40.0}]
+    puts [format "reg_clk registers: latest lockup latch %.1f, target %.1f" $latest_latch $register_target]
+    dict for {name members} $leaves {
+      set net [$block findNet $name]
+      set shared 0
+      set driver "NULL"
+      foreach iterm [$net getITerms] {
+        if { [string match scan_lockup_* [[$iterm getInst] getName]] } {
+          set shared 1
+        }
+        if { [$iterm isOutputSignal] } {
+          set driver $iterm
+        }
+      }
+      set pins {}
+      foreach member $members {
+        lappend pins [lindex $member 1]
+      }
+      set count [expr {int(round(($register_target - [mean_arrival $pins]) / $step))}]
+      if { $count <= 0 } {
+        continue
+      }
+      if { !$shared && $driver != "NULL" } {
+        set names {}
+        for { set index 1 } { $index <= $count } { incr index } {
+          lappend names "${name}_lift$index"
+        }
+        set feed [clock_net $block "${name}_lift_in"]
+        $driver disconnect
+        $driver connect $feed
+        lappend ::balance_rerouted $net
+        lassign [[$driver getInst] getLocation] x y
+        delay_chain $block $delay_master $names $feed $net $x $y [expr {2 * $site_width}] NULL
+        puts [format "reg_clk leaf %s: %d delay buffers after its driver" $name $count]
+        incr lifted_leaves
+      } else {
+        foreach member $members {
+          set iterm [lindex $member 0]
+          set inst [$iterm getInst]
+          set own [expr {int(round(($register_target - [get_property [lindex $member 1] arrival_max_rise]) / $step))}]
+          if { $own <= 0 } {
+            continue
+          }
+          $iterm disconnect
+          set names {}
+          for { set index 1 } { $index <= $own } { incr index } {
+            lappend names "[$inst getName]_clk_delay$index"
+          }
+          lassign [$inst getLocation] x y
+          $iterm connect [delay_chain $block $delay_master $names $net NULL $x $y [expr {-2 * $site_width}] NULL]
+          incr lifted_pins
+        }
+      }
+    }
+  }
+  puts "reg_clk leaves given delay buffers: $lifted_leaves, registers given their own: $lifted_pins"
+}
+
 # a scan lockup latch on a station's tree can sit on a lightly loaded leaf: on extracted parasitics one read 21 ps
 # before its station's mean, the earliest core clock pin of the hierarchy (run top-eco-12). The reg_clk tree's
 # lockup latches spread from 82 ps before its registers' mean to 40 ps after it at SS, 124 ps in all, the figure
