@@ -55,6 +55,11 @@ foreach root $roots {
   dict set west_runs $root [snake_order [dict get $west $root] $band]
 }
 
+proc ends_on_avoided { run } {
+  set end [lindex [settle_chain_end $run $::env(SCAN_END_AVOID)] end]
+  return [expr {$end != "" && [string match $::env(SCAN_END_AVOID) [$end getName]]}]
+}
+
 proc append_run { block suffix chain items_name previous_name latches_name run } {
   upvar $items_name items $previous_name previous $latches_name latches
   if { $run == {} } {
@@ -86,14 +91,26 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   foreach root $tail_roots {
     set run [share [dict get $west_runs $root] $chain $chains]
     set half [expr {[llength $run] / 2}]
-    # a tail of synchronizer first stages alone would end the chain on one at its port,
-    # so it joins the half ahead of the partition
-    set end [lindex [settle_chain_end [lrange $run $half end] $::env(SCAN_END_AVOID)] end]
-    if { $end != "" && [string match $::env(SCAN_END_AVOID) [$end getName]] } {
-      set half [llength $run]
+    set head_part [lrange $run 0 [expr {$half - 1}]]
+    set tail_part [lrange $run $half end]
+    # a half of synchronizer stages alone would end on one at the partition's entry latch or at the chain's port.
+    # Such a head half takes the tail's first other flop, since the hop to the partition must leave reg_clk
+    # (chain 10 of runs top-eco-23 and top-eco-24), and such a tail half joins the head
+    if { [ends_on_avoided $head_part] } {
+      foreach inst $tail_part {
+        if { ![string match $::env(SCAN_END_AVOID) [$inst getName]] } {
+          lappend head_part $inst
+          set tail_part [lsearch -all -inline -not -exact $tail_part $inst]
+          break
+        }
+      }
     }
-    lappend head_runs [lrange $run 0 [expr {$half - 1}]]
-    lappend tail_runs [lrange $run $half end]
+    if { [ends_on_avoided $tail_part] } {
+      set head_part [concat $head_part $tail_part]
+      set tail_part {}
+    }
+    lappend head_runs $head_part
+    lappend tail_runs $tail_part
   }
   set head {}
   set previous ""
