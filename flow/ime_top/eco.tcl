@@ -31,16 +31,21 @@ remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-M6
 global_route -start_incremental
 # the stations meet the west block's mean again on the extracted parasitics, before any repair reads their clocks
-# it counts in ps, as the tree step does
-set ::balance_on_estimates 0
-set_cmd_units -time ps
-source [file join [file dirname [info script]] balance_stations.tcl]
-set_cmd_units -time ns
+# it counts in ps, as the tree step does. A second pass (ECO_TOUCH_UP) reads the parasitics of the first pass's
+# layout and only repairs what they still show, since the first pass sees its own new wires by estimate alone
+set ::balance_rerouted {}
+set touch_up [info exists ::env(ECO_TOUCH_UP)]
+if { !$touch_up } {
+  set ::balance_on_estimates 0
+  set_cmd_units -time ps
+  source [file join [file dirname [info script]] balance_stations.tcl]
+  set_cmd_units -time ns
+}
 # design and setup repair keep off the weak cells, as the flow does: a delay cell that they chose or sized down to
 # drove long wires at up to 0.79 ns slew (runs top-eco-18 and top-eco-20). Hold repair may use them again
 set weak_cells [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7*}]
 set_dont_use $weak_cells
-repair_design -slew_margin 30 -cap_margin 30 -max_wire_length $::env(TOP_MAX_WIRE_LENGTH)
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -max_wire_length $::env(TOP_MAX_WIRE_LENGTH)
 # setup first, then hold with setup kept 10 ps clear: hold buffers alone had left 68 data ends and 5 outputs
 # a few ps short at SS once extracted (run top-eco-7). Setup repair aims past that margin (ECO_SETUP_MARGIN, 20 ps),
 # set when flat timing read port paths into the partitions 15 ps worse than their views (trial outline-2); most of
@@ -49,8 +54,10 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -ver
 unset_dont_use $weak_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.010 -max_buffer_percent 50 -verbose
 # narrow windows: hold buffers to the low threshold voltage, then buffers ahead of the ends still short of hold
-source [file join [file dirname [info script]] eco_windows.tcl]
-eco_tight_windows $::env(ECO_WINDOW_SETUP) $::env(ECO_HOLD_MARGIN) $::env(ECO_PAD_CELL) $::env(ECO_PAD_MIN_SETUP)
+if { !$touch_up } {
+  source [file join [file dirname [info script]] eco_windows.tcl]
+  eco_tight_windows $::env(ECO_WINDOW_SETUP) $::env(ECO_HOLD_MARGIN) $::env(ECO_PAD_CELL) $::env(ECO_PAD_MIN_SETUP)
+}
 report_worst_slack -max
 report_worst_slack -min
 detailed_placement
