@@ -607,7 +607,7 @@ def write_bench(path, module, chains, constants, wait_cycles, seed):
     add("        end")
     add("      end")
     add("    end")
-    add("    $display(\"flush %0d (clk %0t late, reg_clk %0t late): %0d chains, %0d mismatches\", pass, clk_lag, reg_clk_lag, CHAINS, errors - earlier);" if has_reg_clk else "    $display(\"flush: %0d chains, %0d mismatches\", CHAINS, errors - earlier);")
+    add("    $display(\"flush %0d (clk %0.1f ns late, reg_clk %0.1f ns late): %0d chains, %0d mismatches\", pass, clk_lag / 1ns, reg_clk_lag / 1ns, CHAINS, errors - earlier);" if has_reg_clk else "    $display(\"flush: %0d chains, %0d mismatches\", CHAINS, errors - earlier);")
     add("  endtask")
     add("")
     add("endmodule")
