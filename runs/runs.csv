@@ -107,3 +107,15 @@ ci-12,c4079a5,ime_top,ci,,,,,,,,"fresh clone, empty HOME, PATH of the system fol
 top-signoff-7,4ff804c,ime_top,signoff,41404,4160.9,16.4,,6.9,,9699,"layout of top-eco-14, whole run with --record after the macro models gained range checks and the fault run a row-100 coupling fault: SIGNOFF OPEN, 27 pass, none fails, mutants (25 of 30) and drc (9,699 M4.W.3, tool row) open as in top-signoff-6; every recorded figure as in top-signoff-6; 124 minutes at -j 8"
 top-eco-17,44f0360,ime_top,eco-trial,34625,,12.9,,7.2,,,"branch top-hold-delay-cells: delay cells in the tree step's hold repair, and the ECO swaps them to BUFx2 on ends with under 10 ps of setup (1,248) before a buffers-only hold repair: 13,262 hold cells against 19,601; sign-off --only slack (96 of 96), electrical, crossings pass (ime_top-hb3); flat timing 8 of 8 (+6.8 / +6.0 ps), hierarchy skew 78.6 / 71.0 ps, SLVT 21.8%, scan, reset, MBIST pass; whole sign-off not run"
 ci-13,56db92b,ime_top,ci,,,,,,,,"fresh clone, empty HOME, PATH of the system folders only, nothing else running: 11 of 11 steps passed in 20.9 minutes"
+ci-14,6c262c6,ime_top,ci,,,,,,,,"fresh clone on a new machine with an empty build folder, empty HOME, PATH of the system folders only, its own layouts running beside it: 11 of 11 steps passed, the longest lane (the top's mutants) 18.7 minutes"
+final-12,d21b40a,ime_channel,6_final,52741,7954.9,17.9,0,8.6,,0,"built from an empty folder with the sequencer's mends (flush done behind the scheduler port, cache queues in turn, events counted per kind): 46,762 synthesized cells; sign-off --only slack and electrical pass (run ch1); skew 22.7/19.3 ps; SLVT 8.1%; scan 2 x 4,570 flops and reset pass"
+signoff-11,b97e37a,ime_channel,signoff,52741,7954.9,17.9,,8.6,,0,"layout of final-12, whole run with --record: SIGNOFF PASS, 28 checks; power 50.60 mW, IR 0.303%/0.314%, mutants 27 of 30 and 15 of 20, lines/branches 99.71%/98.88%; 43 minutes at -j 8"
+top-eco-18,050cf66+,ime_top,eco,,,-34.9,,-14.4,,0,"first top of the repairs, with the lockup latches on the clock of the run they follow: sign-off --only (top1) slack 92 of 96 (station 1's tag into partition 0's evt_ready; scan_out hold in shift), electrical 13 of 25 (an HB1xp67 from the ECO's design repair on a station's reset at 0.81 ns), crossings 17 of 19 (stale sources); the old stitch on its placement loses 37,544 bits with reg_clk 2 ns late"
+top-eco-19,0d3a420,ime_top,eco,,,,,,,196,"tag compared a cycle early in the station to the east; ECO with a second design repair after the setup repair: 196 route violations left by the south band, final report stopped on extraction faults; not judged"
+top-eco-20,46f2eb5+,ime_top,eco-trial,,,-152.3,,-13.2,,0,"same base, ECO with the weak cells barred in design repair only: setup -152 ps from partition 0's evt_valid through a multiplexer placed by the next station, 23 pins over the slew limit, SE hold in shift 13 ps short (top2)"
+top-eco-21,46f2eb5+,ime_top,eco-trial,,,-100.3,,,,0,"same base, weak cells barred through design and setup repair: setup -100 ps on sched_req_ready[0], 11 pins over the slew limit (top3); the cause was the lane's multiplexer, mended in RTL"
+top-eco-22,ab45769,ime_top,eco,44222,,0.0,,8.0,,0,"each station holds its partition's record: sign-off --only slack 96 of 96, electrical 25 of 25, crossings 19 of 19 once the reset entry named record_* (top4); reg_clk skew 164.9 ps at SS fails, scan dumps after two keys differ in 40 bits, flat timing 7 of 8; reset and MBIST pass; SLVT 15.8%"
+top-eco-23,91d6882,ime_top,eco,,,0.0,,4.5,,0,"pass and map cleared two cycles into a core reset, station records reset, reg_clk register leaves lifted toward the latches (15 leaves): slack and electrical pass, crossings 18 of 19 (chain 10 ends a run on a synchronizer's first stage at the entry latch) (top5)"
+top-eco-24,91d6882+,ime_top,eco-trial,,,-213.5,,,,0,"stitch moving an all-synchronizer head half to the tail: chain 10's hop to partition 5 on clk misses setup by 213 ps at SS, one pin over the slew limit (top6); not adopted"
+top-eco-25,1d1bd66,ime_top,eco,,,-0.7,,8.3,,0,"the head half takes the tail's first other flop; one-pass ECO: setup -0.7 ps on seven handshake inputs and two pins over the slew limit once extracted (top7)"
+top-eco-26,9a8d817,ime_top,eco,43331,,0.0,,8.3,,0,"ECO with a touch-up pass on sign-off's extraction of the first pass: slack 96 of 96, electrical 25 of 25, crossings 19 of 19 (top8); skew clk 71.2/42.0, reg_clk 43.0/27.1, tck 4.1/2.3, hierarchy 71.2/61.8 ps; flat timing 8 of 8; scan (16 chains, up to 4,727 flops, either clock 2 ns late), reset and MBIST (12,040 cycles) pass; SLVT 17.1%; 21,121 hold cells"
