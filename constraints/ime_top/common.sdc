@@ -96,19 +96,18 @@ set_output_delay {*}$tck_mean -max $tap_budget [get_ports tap_tdo]
 set_output_delay {*}$tck_mean -min 0 [get_ports tap_tdo]
 
 # scan ports
-# the chains pass through both core domains, and outside shift a hop onto reg_clk is a crossing bounded below, so the ports count from clk
+# the chains pass through both core domains, and outside shift a hop onto reg_clk is a crossing bounded below, so the ports count from clk.
+# in shift the chains end on reg_clk runs in the west block, so their outputs count from reg_clk's registers, and a chain
+# that ended on clk would be timed against them as in one clock
 set scan_budget [expr {0.4 * $clk_period}]
+set scan_out_mean $clk_mean
+if {$ime_mode eq "shift"} {
+  set scan_out_mean $reg_clk_mean
+}
 set_input_delay {*}$clk_mean -max $scan_budget [get_ports {scan_in* scan_en test_mode}]
 set_input_delay {*}$clk_mean -min 0 [get_ports {scan_in* scan_en test_mode}]
-set_output_delay {*}$clk_mean -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$clk_mean -min 0 [get_ports scan_out*]
-if {$ime_mode eq "shift"} {
-  # a chain ends on a run of either clock, and its output is timed from the registers of the clock that launches it
-  set_output_delay {*}$reg_clk_mean -max $scan_budget [get_ports scan_out*] -add_delay
-  set_output_delay {*}$reg_clk_mean -min 0 [get_ports scan_out*] -add_delay
-  set_false_path -from [get_clocks clk] -through [get_ports scan_out*] -to [get_clocks reg_clk]
-  set_false_path -from [get_clocks reg_clk] -through [get_ports scan_out*] -to [get_clocks clk]
-}
+set_output_delay {*}$scan_out_mean -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$scan_out_mean -min 0 [get_ports scan_out*]
 
 # resets
 switch $ime_mode {
