@@ -24,7 +24,7 @@ ime_channel,setup_slack_ns,0.017912
 ime_channel,synth_cells,46762
 ime_channel,timed_endpoints,87604
 ime_channel,wire_length_um,378689
-ime_top,bench_copy_line_cycles,21.88
+ime_top,bench_copy_line_cycles,20.89
 ime_top,bench_encrypted_line_cycles,49.8
 ime_top,bench_encrypted_write_line_cycles,48.5
 ime_top,bench_key_commit_cycles,680
@@ -35,16 +35,16 @@ ime_top,bench_plaintext_line_cycles_l96,6.75
 ime_top,bench_plaintext_read_latency_cycles,4
 ime_top,bench_round_stages,1
 ime_top,bench_stream_line_cycles,11.12
-ime_top,cell_area_um2,4160.85
+ime_top,cell_area_um2,4457.66
 ime_top,core_area_um2,183730
 ime_top,die_area_um2,184580
-ime_top,excepted_endpoints,15718
-ime_top,exceptions,23
-ime_top,hold_slack_ns,0.006882
+ime_top,excepted_endpoints,15902
+ime_top,exceptions,26
+ime_top,hold_slack_ns,0.008326
 ime_top,max_delays_ns,45
 ime_top,period_ns,1
-ime_top,power_mw,413.497
-ime_top,setup_slack_ns,0.016395
-ime_top,synth_cells,8404
-ime_top,timed_endpoints,42904
-ime_top,wire_length_um,320071
+ime_top,power_mw,412.04
+ime_top,setup_slack_ns,0
+ime_top,synth_cells,9410
+ime_top,timed_endpoints,45880
+ime_top,wire_length_um,348242
