@@ -119,3 +119,8 @@ top-eco-23,91d6882,ime_top,eco,,,0.0,,4.5,,0,"pass and map cleared two cycles in
 top-eco-24,91d6882+,ime_top,eco-trial,,,-213.5,,,,0,"stitch moving an all-synchronizer head half to the tail: chain 10's hop to partition 5 on clk misses setup by 213 ps at SS, one pin over the slew limit (top6); not adopted"
 top-eco-25,1d1bd66,ime_top,eco,,,-0.7,,8.3,,0,"the head half takes the tail's first other flop; one-pass ECO: setup -0.7 ps on seven handshake inputs and two pins over the slew limit once extracted (top7)"
 top-eco-26,9a8d817,ime_top,eco,43331,,0.0,,8.3,,0,"ECO with a touch-up pass on sign-off's extraction of the first pass: slack 96 of 96, electrical 25 of 25, crossings 19 of 19 (top8); skew clk 71.2/42.0, reg_clk 43.0/27.1, tck 4.1/2.3, hierarchy 71.2/61.8 ps; flat timing 8 of 8; scan (16 chains, up to 4,727 flops, either clock 2 ns late), reset and MBIST (12,040 cycles) pass; SLVT 17.1%; 21,121 hold cells"
+top-signoff-8,5be4bd2,ime_top,signoff,43331,,0.0,,8.3,,10005,"layout of top-eco-26 with the partition of final-12, whole run with --record: SIGNOFF FAIL, 25 pass; failed ir (VSS 1.985% against 1.9%, VDD 1.808%) and exceptions (the two scan_out false paths match no path); open mutants (25 of 30, same five survivors) and drc (10,005 M4.W.3 on nested macros' pins); power 412.04 mW; 78 minutes at -j 8"
+top-eco-27,9a8d817+,ime_top,6_final-trial,,,,,,,0,"trial: top's M5 and M6 core straps at 2.7 um in place of 5.4, base layout only, routed with no violation; sign-off's ir alone 0.420% VDD, 0.430% VSS; no ECO, slack or whole run"
+top9,690e9d4,ime_top,signoff-only,43331,,0.0,,8.3,,,"top-eco-26 with scan_out timed from reg_clk in shift: slack 96 of 96, exceptions 3 of 3, sdc, constrained, clocks, crossings, electrical pass"
+ci-15,5be4bd2,ime_top,ci,,,,,,,,"fresh clone, empty HOME, PATH of the system folders only, at the lowest priority beside the top's whole sign-off: 11 of 11 steps passed"
+ci-16,234abeb,ime_top,ci,,,,,,,,"fresh clone, empty HOME, PATH of the system folders only, nothing else running but a trial placement: 11 of 11 steps passed in about 22 minutes"
