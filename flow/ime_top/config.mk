@@ -106,5 +106,5 @@ export PRE_GLOBAL_ROUTE_TCL = $(CHANNEL_FLOW)/pre_grt.tcl
 # final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl
 
-# M5 and M6 core straps; 2.7 um took the band's static IR drop from 1.99% to 0.43% (trial top-eco-27), not yet signed off
-export CORE_STRAP_PITCH ?= 5.4
+# M5 and M6 core straps; 2.7 um took the band's static IR drop from 1.99% at 5.4 um to 0.43% (trial top-eco-27)
+export CORE_STRAP_PITCH ?= 2.7
