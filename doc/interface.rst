@@ -289,10 +289,11 @@ Throughput and latency
      - Condition
    * - Encrypted line, sustained
      - ``50 / R`` cycles
-     - reads or full writes
+     - reads or full writes; at ``R = 3`` about 16.8 for reads and 17.8 for
+       full writes at ``L = 48``
    * - Partial write of an encrypted line, sustained
      - ``90 / R`` cycles
-     -
+     - at ``R = 3`` about 35 at ``L = 48``
    * - Plaintext line, sustained
      - 4 cycles
      - check-line hits, ``L`` at most 52

@@ -311,9 +311,9 @@ Rates and stalls
    * - Plaintext full or word write
      - one line every four cycles
    * - Encrypted line
-     - ``50 / R`` cycles
+     - ``50 / R`` cycles, at ``R = 3`` as in Interface, Throughput and latency
    * - Encrypted partial write
-     - ``90 / R`` cycles
+     - ``90 / R`` cycles, at ``R = 3`` as in Interface, Throughput and latency
 
 The scheduler latency ``L`` counts from the request beat at the port to the
 first response beat at the port.
@@ -330,9 +330,9 @@ the first claim on the buffer's write port, engine results the second and
 host write beats the third.
 
 An encrypted partial write holds its engine slot from its data read to its
-last result, so the four slots cover the ``90 / R`` rate only while ``L`` is
-at most about 50. Beyond that the rate is four lines in about ``L + 130``
-cycles.
+last result, so the four slots, not the ring, can set the rate of encrypted
+lines. At ``R = 3`` they do: Interface, Throughput and latency gives the
+figures.
 
 Key commit, flush and memory test
 ---------------------------------

@@ -92,8 +92,8 @@ in the ring, the ring holds ``2R`` blocks, and it completes ``R`` blocks
 every 10 cycles. A line is five blocks (the tweak and four data blocks), so
 an encrypted line occupies the ring for ``50 / R`` cycles and a partial
 write, which deciphers and enciphers, for ``90 / R``. The rates hold at
-``R = 1``. At ``R = 3`` the four engine slots limit an encrypted read to about
-16.8 cycles, a full write to 17.8 and a partial write to 35 at ``L = 48``.
+``R = 1``. At ``R = 3`` the four engine slots limit them, to the figures in
+Interface, Throughput and latency.
 
 .. list-table::
    :header-rows: 1
@@ -351,7 +351,8 @@ Budgets
      - about 800 ps after clock-to-output, setup, uncertainty and derate
      - placed timing
    * - encrypted line, partial write, plaintext line
-     - ``50 / R``, ``90 / R`` and 4 cycles
+     - ``50 / R``, ``90 / R`` and 4 cycles; at ``R = 3`` the figures in
+       Interface, Throughput and latency
      - bench figures, goals of the partition's limits
    * - plaintext read on a check-line hit
      - 5 cycles
