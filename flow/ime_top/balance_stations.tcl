@@ -148,6 +148,25 @@ proc delay_chain { block master names input output x y dx group } {
   return $net
 }
 
+# count delay buffers in series ahead of one instance's clock pin, placed leftward from the instance, named after
+# it; a hold against repair is lifted while the pin moves. Serves registers that share a leaf with a lockup latch
+# and the lockup latches themselves.
+proc lift_clock_pin { block master iterm count site_width } {
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set net [$iterm getNet]
+  $iterm disconnect
+  lappend ::balance_rerouted $net
+  set names {}
+  for { set index 1 } { $index <= $count } { incr index } {
+    lappend names "[$inst getName]_clk_delay$index"
+  }
+  lassign [$inst getLocation] x y
+  $iterm connect [delay_chain $block $master $names $net NULL $x $y [expr {-2 * $site_width}] NULL]
+  $inst setDoNotTouch $held
+}
+
 if { ![info exists ::clock_leaves] } {
   set ::clock_leaves [find_station_leaves $block]
 }
@@ -342,7 +361,8 @@ foreach chain $chains {
 }
 # With its lockup latches only at the partition entries, reg_clk's tree reached them 165 ps after its earliest
 # register at SS on extracted parasitics, and the west block's registers lay 1.1 ns into the tree (run top-eco-22).
-# On extracted parasitics only, the registers' leaves that are later than 40 ps before the latest latch are left,
+# On extracted parasitics only, the registers' leaves that are later than REG_CLK_LIFT_LEAD ps before the latest
+# latch are left,
 # and every other leaf gets delay buffers after its driver, as many as bring its mean nearest that point; a register
 # that shares its leaf with a latch gets them ahead of its own clock pin.
 if { !$::balance_on_estimates } {
@@ -363,7 +383,7 @@ if { !$::balance_on_estimates } {
   set lifted_leaves 0
   set lifted_pins 0
   if { $latest_latch != "" } {
-    set register_target [expr {$latest_latch - 40.0}]
+    set register_target [expr {$latest_latch - $::env(REG_CLK_LIFT_LEAD)}]
     puts [format "reg_clk registers: latest lockup latch %.1f, target %.1f" $latest_latch $register_target]
     dict for {name members} $leaves {
       set net [$block findNet $name]
@@ -400,19 +420,11 @@ if { !$::balance_on_estimates } {
         incr lifted_leaves
       } else {
         foreach member $members {
-          set iterm [lindex $member 0]
-          set inst [$iterm getInst]
           set own [expr {int(round(($register_target - [get_property [lindex $member 1] arrival_max_rise]) / $step))}]
           if { $own <= 0 } {
             continue
           }
-          $iterm disconnect
-          set names {}
-          for { set index 1 } { $index <= $own } { incr index } {
-            lappend names "[$inst getName]_clk_delay$index"
-          }
-          lassign [$inst getLocation] x y
-          $iterm connect [delay_chain $block $delay_master $names $net NULL $x $y [expr {-2 * $site_width}] NULL]
+          lift_clock_pin $block $delay_master [lindex $member 0] $own $site_width
           incr lifted_pins
         }
       }
@@ -444,21 +456,8 @@ if { !$::balance_on_estimates } {
       if { $count <= 0 } {
         continue
       }
-      # the lockup latches are held against repair; the hold is lifted while their clock pins move
-      set latch [$block findInst $name]
-      set held [$latch isDoNotTouch]
-      $latch setDoNotTouch 0
-      set clock_pin [$latch findITerm CLK]
-      set net [$clock_pin getNet]
-      $clock_pin disconnect
-      lappend ::balance_rerouted $net
-      set names {}
-      for { set index 1 } { $index <= $count } { incr index } {
-        lappend names "${name}_clk_delay$index"
-      }
-      lassign [$latch getLocation] x y
-      $clock_pin connect [delay_chain $block $delay_master $names $net NULL $x $y [expr {-2 * $site_width}] NULL]
-      $latch setDoNotTouch $held
+      # the lockup latches are held against repair, which lift_clock_pin lifts while their clock pins move
+      lift_clock_pin $block $delay_master [[$block findInst $name] findITerm CLK] $count $site_width
       puts [format "lockup %s (%s): %d delay buffers ahead of its clock pin" $name $clock $count]
       incr lifted
     }

@@ -86,6 +86,8 @@ export TRUNK_HOPS_PER_STEP = 2
 export TRUNK_ROW = 12
 export TRUNK_WEST_ROW = 20
 export TRUNK_DELAY_BUFFER = BUFx2_ASAP7_75t_R
+# the ECO lifts reg_clk's register leaves to this many ps before its latest scan lockup latch (run top-eco-23)
+export REG_CLK_LIFT_LEAD = 40.0
 # delay buffers after each station's sibling, west to east, from the arrivals of run top-clock-2
 export TRUNK_STATION_DELAYS = 3 4 5 3 7 7 7 7
 export TRUNK_WEST_DELAY = 2
