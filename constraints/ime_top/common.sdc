@@ -97,8 +97,8 @@ set_output_delay {*}$tck_mean -min 0 [get_ports tap_tdo]
 
 # scan ports
 # the chains pass through both core domains, and outside shift a hop onto reg_clk is a crossing bounded below, so the ports count from clk.
-# in shift the chains end on reg_clk runs in the west block, so their outputs count from reg_clk's registers, and a chain
-# that ended on clk would be timed against them as in one clock
+# in shift the chains end in the west block, on a reg_clk or a clk run (the stitch does not fix which); their outputs
+# count from reg_clk's registers, and a chain ending on clk is timed against them as in one clock
 set scan_budget [expr {0.4 * $clk_period}]
 set scan_out_mean $clk_mean
 if {$ime_mode eq "shift"} {
