@@ -108,5 +108,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(CHANNEL_FLOW)/pre_grt.tcl
 # final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl
 
-# M5 and M6 core straps; 2.7 um took the band's static IR drop from 1.99% at 5.4 um to 0.43% (trial top-eco-27)
-export CORE_STRAP_PITCH ?= 2.7
+# M5 and M6 core straps. Both at 2.7 um took the band's static IR drop from 1.99% at 5.4 um to 0.43% (trial
+# top-eco-27), but M6 at 2.7 um left the band's horizontal layers short of tracks and the ECO's new wires detoured
+# (top-eco-28): M5, which is vertical and little used, stays dense
+export CORE_M5_PITCH ?= 2.7
+export CORE_M6_PITCH ?= 5.4
