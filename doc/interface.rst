@@ -293,7 +293,9 @@ Throughput and latency
        full writes at ``L = 48``
    * - Partial write of an encrypted line, sustained
      - ``90 / R`` cycles
-     - at ``R = 3`` about 35 at ``L = 48``
+     - at ``R = 1`` within 1% while ``L`` is at most about 190, beyond that
+       about ``(L + 160) / 4``; at ``R = 3`` about ``(L + 90) / 4``, 35 at
+       ``L = 48``
    * - Plaintext line, sustained
      - 4 cycles
      - check-line hits, ``L`` at most 52

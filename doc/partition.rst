@@ -313,7 +313,8 @@ Rates and stalls
    * - Encrypted line
      - ``50 / R`` cycles, at ``R = 3`` as in Interface, Throughput and latency
    * - Encrypted partial write
-     - ``90 / R`` cycles, at ``R = 3`` as in Interface, Throughput and latency
+     - ``90 / R`` cycles, within the limits in Interface, Throughput and
+       latency
 
 The scheduler latency ``L`` counts from the request beat at the port to the
 first response beat at the port.
@@ -330,9 +331,10 @@ the first claim on the buffer's write port, engine results the second and
 host write beats the third.
 
 An encrypted partial write holds its engine slot from its data read to its
-last result, so the four slots, not the ring, can set the rate of encrypted
-lines. At ``R = 3`` they do: Interface, Throughput and latency gives the
-figures.
+last result, about ``L + 160`` cycles at ``R = 1``, so the four slots, not the
+ring, can set the rate of encrypted lines: at ``R = 3``, and for partial
+writes at ``R = 1`` once ``L`` is above about 190. Interface, Throughput and
+latency gives the figures.
 
 Key commit, flush and memory test
 ---------------------------------

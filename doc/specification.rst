@@ -91,9 +91,10 @@ addition with the key step beside them. A block therefore spends 20 cycles
 in the ring, the ring holds ``2R`` blocks, and it completes ``R`` blocks
 every 10 cycles. A line is five blocks (the tweak and four data blocks), so
 an encrypted line occupies the ring for ``50 / R`` cycles and a partial
-write, which deciphers and enciphers, for ``90 / R``. The rates hold at
-``R = 1``. At ``R = 3`` the four engine slots limit them, to the figures in
-Interface, Throughput and latency.
+write, which deciphers and enciphers, for ``90 / R``. The four engine slots
+can hold the rates below these figures, at ``R = 3`` and, for partial writes,
+at ``R = 1`` with ``L`` above about 190: Interface, Throughput and latency
+gives the limits.
 
 .. list-table::
    :header-rows: 1
@@ -351,8 +352,8 @@ Budgets
      - about 800 ps after clock-to-output, setup, uncertainty and derate
      - placed timing
    * - encrypted line, partial write, plaintext line
-     - ``50 / R``, ``90 / R`` and 4 cycles; at ``R = 3`` the figures in
-       Interface, Throughput and latency
+     - ``50 / R``, ``90 / R`` and 4 cycles, within the limits in Interface,
+       Throughput and latency
      - bench figures, goals of the partition's limits
    * - plaintext read on a check-line hit
      - 5 cycles
