@@ -177,29 +177,43 @@ $(TOP_ECO)/eco.sdc: $(TOP_RESULTS)/6_final.odb scripts/eco_sdc.py
 
 .PHONY: eco-ime_top
 eco_run = $(call flow_make,ime_top) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/ime_top/eco.tcl) \
-	ECO_DIR=$(abspath $(TOP_ECO)) ECO_SDC=$(abspath $(TOP_ECO))/eco.sdc ECO_WINDOW_SETUP=0.020 ECO_PAD_CELL=BUFx2_ASAP7_75t_SL ECO_PAD_MIN_SETUP=0.020 \
+	ECO_DIR=$(abspath $(TOP_ECO)) ECO_SDC=$(abspath $(TOP_ECO))/$(2) ECO_WINDOW_SETUP=0.020 ECO_PAD_CELL=BUFx2_ASAP7_75t_SL ECO_PAD_MIN_SETUP=0.020 \
 	ECO_OUTPUT_ODB=$(TOP_ECO_RESULTS)/6_1_fill.odb ECO_SLOW_LIBS="$(call eco_libs,SS,slow)" ECO_FAST_LIBS="$(call eco_libs,FF,fast)" \
 	ECO_SPEF_SLOW=$(abspath $(TOP_ECO))/$(1)/parasitics/SS.spef ECO_SPEF_FAST=$(abspath $(TOP_ECO))/$(1)/parasitics/FF.spef
 eco_finish = test -f $(TOP_ECO_RESULTS)/6_1_fill.odb && \
 	for sdc in 5_route 6_1_fill 6_final; do cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/$$sdc.sdc; done && \
 	$(call flow_make,ime_top) FLOW_VARIANT=eco do-6_report && $(call flow_make,ime_top) FLOW_VARIANT=eco do-gds
 
-# the second pass reads sign-off's parasitics of the first pass's layout and repairs only what they still show
+# each touch-up pass reads sign-off's parasitics and constraints of the layout before it and repairs only what they
+# still show: the first pass sees its own new wires by estimate alone, and its station balance moves the registers
+# that sign-off picks as the ports' reference to the mean clock arrival, so each layout gets the constraints of its
+# own sign-off run (run top-eco-31). Every reroute in the crowded stations' regions can draw a detour over a
+# partition, so the passes stop at the first layout whose sign-off timing reports are clean (scripts/eco_clean.py):
+# a third pass on a clean layout left 4 slew pins and 24 ps of setup (run top-eco-35)
+ECO_TOUCH_UPS := first second third
+eco_touch_up = test -f $(TOP_ECO)/clean || { \
+	( $(SIGNOFF) run signoff/ime_top.toml --only corners,parasitics -j 4 --out $(TOP_ECO)/$(1) > $(TOP_ECO)/$(1).log 2>&1 || true ) && \
+	test -f $(TOP_ECO)/$(1)/parasitics/SS.spef -a -f $(TOP_ECO)/$(1)/parasitics/FF.spef && \
+	{ python3 scripts/eco_clean.py $(TOP_ECO)/$(1) > $(TOP_ECO)/$(1).clean.txt && touch $(TOP_ECO)/clean || { test $$? -eq 1 && \
+	python3 scripts/eco_sdc.py $(TOP_ECO)/$(1)/timing/func/SS/effective.sdc $(TOP_ECO)/$(1)/timing/func/FF/effective.sdc > $(TOP_ECO)/$(1).sdc && \
+	mv $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO)/$(1).odb && \
+	rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb && \
+	$(call eco_run,$(1),$(1).sdc) RUN_LOG_NAME_STEM=eco_touch_up_$(1) ECO_INPUT_ODB=$(abspath $(TOP_ECO))/$(1).odb ECO_TOUCH_UP=1 \
+		ECO_SLEW_MARGIN=0 ECO_HOLD_MARGIN=0.005 ECO_SETUP_MARGIN=0.005 ECO_SLEW_LIMIT=0.320 ECO_UPSIZE_MARGIN=10 && \
+	$(eco_finish); }; }; }
+
 eco-ime_top: $(TOP_ECO)/eco.sdc
-	rm -rf $(TOP_ECO_RESULTS) $(TOP_ECO)/first
+	rm -rf $(TOP_ECO_RESULTS) $(addprefix $(TOP_ECO)/,$(ECO_TOUCH_UPS))
+	rm -f $(TOP_ECO)/clean $(foreach pass,$(ECO_TOUCH_UPS),$(TOP_ECO)/$(pass).sdc $(TOP_ECO)/$(pass).odb $(TOP_ECO)/$(pass).log \
+		$(TOP_ECO)/$(pass).clean.txt $(call flow_work,ime_top)/logs/asap7/ime_top/eco/eco_touch_up_$(pass).log)
 	mkdir -p $(TOP_ECO_RESULTS)
-	$(call eco_run,signoff) RUN_LOG_NAME_STEM=eco ECO_INPUT_ODB=$(TOP_RESULTS)/6_final.odb \
+	$(call eco_run,signoff,eco.sdc) RUN_LOG_NAME_STEM=eco ECO_INPUT_ODB=$(TOP_RESULTS)/6_final.odb \
 		ECO_SLEW_MARGIN=30 ECO_HOLD_MARGIN=0.005 ECO_SETUP_MARGIN=0.020
 	$(eco_finish)
-	$(SIGNOFF) run signoff/ime_top.toml --only corners,parasitics -j 4 --out $(TOP_ECO)/first > $(TOP_ECO)/first.log 2>&1 || true
-	test -f $(TOP_ECO)/first/parasitics/SS.spef -a -f $(TOP_ECO)/first/parasitics/FF.spef
-	mv $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO)/first.odb
-	rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb
-	$(call eco_run,first) RUN_LOG_NAME_STEM=eco_touch_up ECO_INPUT_ODB=$(abspath $(TOP_ECO))/first.odb ECO_TOUCH_UP=1 \
-		ECO_SLEW_MARGIN=0 ECO_HOLD_MARGIN=0.005 ECO_SETUP_MARGIN=0.005
-	$(eco_finish)
-	grep -h "worst slack\|^eco:\|Number of violations" $(call flow_work,ime_top)/logs/asap7/ime_top/eco/eco.log | tail -8
-	grep -h "worst slack\|^eco:\|Number of violations" $(call flow_work,ime_top)/logs/asap7/ime_top/eco/eco_touch_up.log | tail -8
+	$(foreach pass,$(ECO_TOUCH_UPS),$(call eco_touch_up,$(pass)) && ) true
+	for log in eco $(addprefix eco_touch_up_,$(ECO_TOUCH_UPS)); do test ! -f $(call flow_work,ime_top)/logs/asap7/ime_top/eco/$$log.log || \
+		grep -h "worst slack\|^eco:\|Number of violations" $(call flow_work,ime_top)/logs/asap7/ime_top/eco/$$log.log | tail -8; done
+	tail -n 1 $(TOP_ECO)/*.clean.txt
 
 # hand-off views, one session a corner, from the constraints without input drivers
 # each corner's Liberty comes from corner_libs in tools/checks.mk
