@@ -302,10 +302,14 @@ Top power grid
      - 0.018
      - 0.54
      - rails in the top's rows
-   * - M5, M6
-     - 0.12, 0.288
-     - 5.4
-     - straps in the west block, bands and channels
+   * - M5
+     - 0.12
+     - 2.7
+     - vertical straps in the west block, bands and channels
+   * - M6
+     - 0.288
+     - 4.05
+     - horizontal straps in the west block, bands and channels
    * - M7
      - 0.544
      - 5.4, VDD and VSS 2.156 apart
@@ -332,6 +336,15 @@ the top of top-eco-11 dropped 1.716% on VDD and 1.815% on VSS. Sign-off feeds
 each net at every M9 strap of that net under its pads, 67 or 68 points a net,
 which ``scripts/bump_sources.py`` writes from the routed top into the sign-off
 configuration.
+
+With M5 and M6 both at 5.4 um the south band dropped 1.985% on VSS at the
+stations' clock leaves (run top-signoff-8). M5 at 2.7 um holds it near 0.4%.
+M6 at 2.7 um took the band's horizontal tracks: global routing overflowed by
+4,007 tracks and the repair's new wires detoured, up to 233 ps short of setup
+(run top-eco-28). At 5.4 um the port feeds of channel 2 detoured and stayed
+up to 107 ps short (top-eco-29); at 4.05 um the repair closed to within
+1.2 ps (top-eco-30), and 4.05 um was taken (``CORE_M5_PITCH``,
+``CORE_M6_PITCH``).
 
 The core grid stops 0.6 um short of each partition. Where its M6 strap ran
 0.15 um below a partition's south edge, its vias and the M5 strap ends left

@@ -110,6 +110,8 @@ export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl
 
 # M5 and M6 core straps. Both at 2.7 um took the band's static IR drop from 1.99% at 5.4 um to 0.43% (trial
 # top-eco-27), but M6 at 2.7 um left the band's horizontal layers short of tracks and the ECO's new wires detoured
-# (top-eco-28): M5, which is vertical and little used, stays dense
+# (top-eco-28): M5, which is vertical and little used, stays dense. With M6 at 5.4 um (top-eco-29) the port feeds
+# of channel 2 detoured and 299 ends stayed up to 107 ps short of setup, beyond the ECO's reach; at 4.05 um
+# (top-eco-30) the ECO's first touch-up left 4 ends within 1.2 ps, and IR drop read 0.34% on VDD and 0.40% on VSS
 export CORE_M5_PITCH ?= 2.7
-export CORE_M6_PITCH ?= 5.4
+export CORE_M6_PITCH ?= 4.05

@@ -45,12 +45,47 @@ if { !$touch_up } {
 # drove long wires at up to 0.79 ns slew (runs top-eco-18 and top-eco-20). Hold repair may use them again
 set weak_cells [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7*}]
 set_dont_use $weak_cells
+# In a touch-up the repair reads slews on the nets under case analysis, as sign-off does: this timer leaves the
+# test_mode and scan_en trees without slews while the ports are constant, so two test_mode repeaters that sign-off
+# read at 0.352 and 0.339 ns looked like 0.16 ns here (run top-eco-33). The drivers of pins over the limit less
+# ECO_UPSIZE_MARGIN take the strongest cell of their kind first (eco_slew.tcl), so that their routes stay, and the
+# design repair mends what is left, keeping off the nets of those drivers: it split such a net again for the
+# sharper edges that it asks of nets over a partition, and the new middle wire took the same 294 um route
+# (run top-eco-34). The case analysis is set again before timing repair
+set upsized {}
+if { $touch_up } {
+  set case_lines [lsearch -all -inline [split [read [set sdc [open $::env(ECO_SDC)]]] "\n"] {set_case_analysis *}]
+  close $sdc
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  source [file join [file dirname [info script]] eco_slew.tcl]
+  set limit [expr {$::env(ECO_SLEW_LIMIT) * (100.0 - $::env(ECO_UPSIZE_MARGIN)) / 100.0}]
+  foreach net [eco_upsize_slew_drivers [dict create BUF BUFx12f INV INVx13] $limit $::env(ECO_SLEW_LIMIT)] {
+    lappend ::balance_rerouted $net
+    lappend upsized $net
+    $net setDoNotTouch 1
+  }
+}
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -max_wire_length $::env(TOP_MAX_WIRE_LENGTH)
+if { $touch_up } {
+  foreach net $upsized {
+    $net setDoNotTouch 0
+  }
+  puts "eco: slew pins left after design repair: [eco_slew_violators]"
+  foreach line $case_lines {
+    eval $line
+  }
+}
 # setup first, then hold with setup kept 10 ps clear: hold buffers alone had left 68 data ends and 5 outputs
 # a few ps short at SS once extracted (run top-eco-7). Setup repair aims past that margin (ECO_SETUP_MARGIN, 20 ps),
 # set when flat timing read port paths into the partitions 15 ps worse than their views (trial outline-2); most of
 # such a gap came from the flat check's own reference register (run top-eco-10), and a margin of 45 ps changed nothing
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+# a touch-up moves no cells for setup, to keep the nets that it sends to be routed again few: the first touch-up
+# of run top-eco-34 sent 4,061, each a chance of a new detour
+set moves {}
+if { $touch_up } {
+  set moves -skip_cell_moves
+}
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose {*}$moves
 unset_dont_use $weak_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.010 -max_buffer_percent 50 -verbose
 # narrow windows: hold buffers to the low threshold voltage, then buffers ahead of the ends still short of hold
