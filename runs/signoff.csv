@@ -35,16 +35,16 @@ ime_top,bench_plaintext_line_cycles_l96,6.75
 ime_top,bench_plaintext_read_latency_cycles,4
 ime_top,bench_round_stages,1
 ime_top,bench_stream_line_cycles,11.12
-ime_top,cell_area_um2,4457.66
+ime_top,cell_area_um2,4538.46
 ime_top,core_area_um2,183730
 ime_top,die_area_um2,184580
 ime_top,excepted_endpoints,15902
-ime_top,exceptions,26
-ime_top,hold_slack_ns,0.008326
+ime_top,exceptions,24
+ime_top,hold_slack_ns,0.000757
 ime_top,max_delays_ns,45
 ime_top,period_ns,1
-ime_top,power_mw,412.04
+ime_top,power_mw,7.36984
 ime_top,setup_slack_ns,0
 ime_top,synth_cells,9410
 ime_top,timed_endpoints,45880
-ime_top,wire_length_um,348242
+ime_top,wire_length_um,365659
