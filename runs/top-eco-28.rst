@@ -1,4 +1,4 @@
-top-eco-28 to top-eco-36: the top's strap grid and the ECO's touch-ups
+top-eco-28 to top-eco-37: the top's strap grid and the ECO's touch-ups
 =======================================================================
 
 top-signoff-8 failed ``ir`` on VSS (1.985% against 1.9%) at the stations'
@@ -115,3 +115,28 @@ top-eco-36 is that stage: ``make eco-ime_top`` stopped after the second
 touch-up. Run ``top16`` (``--only slack,electrical,crossings``): slack 96 of
 96 (setup 0.0 ps where a lockup latch borrows time, hold +0.76 ps),
 electrical 25 of 25, crossings 19 of 19.
+
+The whole run top-signoff-9 on top-eco-36 failed ``clocks``: nine clock pins
+of station 0 at 64.3 ps at TT against 60 ps, on a leaf whose net the first
+touch-up had sent to the router again (45 ps before it). The touch-ups now
+hold every cell on a clock net in place and unchanged.
+
+top-eco-37 is that stage, built in a second checkout of commit 1e88da0 with
+the changed ECO script, from the same base layout, and copied into the
+build. Its first touch-up held 3,638 cells of the clock nets; the stage
+stopped after the second touch-up, whose layout the third sign-off run timed
+clean. Run ``C1`` (``--only slack,electrical,clocks,crossings``): slack 96 of
+96, electrical 25 of 25, crossings 19 of 19, clocks 44 of 44 (worst clock slew 54.0 ps). The
+project's scan, reset, MBIST and SLVT checks pass on it (44,089 top cells,
+SLVT share 19.8%).
+
+The project's flat timing fails on top-eco-37 (parasitics of ``C1`` and of
+the partition's ``ch1``): worst setup -23.3 ps at SS in the func, capture
+and mbist modes, from a register of partition 2 to ``host_rsp_data[285]``
+through two hold cells (``HB2xp67``, ``HB3xp67``) of the ECO, where the
+sign-off, timing the partition by its Liberty view, reads 0.0 ps; and hold
+-0.1 ps at FF in func and mbist. The touch-ups aim 5 ps past setup and let
+hold repair keep 10 ps, against the 20 ps that the first pass keeps for the
+gap between the views and the flat timing. Skew passes: 80.0 / 54.8 ps on
+``clk`` at SS / FF, 30.0 / 39.3 ps on ``reg_clk``, 83.0 / 56.5 ps across the
+hierarchy.

@@ -25,6 +25,27 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
 }
+# a touch-up keeps the clock tree's cells and its sinks where and as they stand, so that no clock net is routed again
+# through the crowded band: in the first touch-up of top-eco-36 a moved register of station 0 sent its leaf's net
+# back to the router, which took it along M4 in jogs, and its nine sinks' slew rose from 45 to 64 ps at TT against
+# sign-off's 60 ps (run top-signoff-9)
+set held {}
+if { [info exists ::env(ECO_TOUCH_UP)] } {
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "CLOCK" } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$inst getPlacementStatus] == "PLACED" } {
+        $inst setPlacementStatus FIRM
+        $inst setDoNotTouch 1
+        lappend held $inst
+      }
+    }
+  }
+  puts "eco: [llength $held] cells of the clock nets held in place"
+}
 
 # repair, with fillers out of the way and the routes of every changed net redone
 remove_fillers
@@ -128,6 +149,10 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 0
+}
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
