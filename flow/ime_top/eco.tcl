@@ -26,9 +26,9 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
 }
 # a touch-up keeps the clock tree's cells and its sinks where and as they stand, so that no clock net is routed again
-# through the crowded band: in the first touch-up of top-eco-36 a moved register of station 0 sent its leaf's net
-# back to the router, which took it along M4 in jogs, and its nine sinks' slew rose from 45 to 64 ps at TT against
-# sign-off's 60 ps (run top-signoff-9)
+# through the crowded band: the first touch-up of top-eco-36 sent the net of a leaf of station 0 back to the router,
+# which took it along M4 in jogs, and its nine sinks' slew rose from 45 to 64 ps at TT against sign-off's 60 ps
+# (run top-signoff-9)
 set held {}
 if { [info exists ::env(ECO_TOUCH_UP)] } {
   foreach net [$block getNets] {
