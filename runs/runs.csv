@@ -124,3 +124,16 @@ top-eco-27,9a8d817+,ime_top,6_final-trial,,,,,,,0,"trial: top's M5 and M6 core s
 top9,690e9d4,ime_top,signoff-only,43331,,0.0,,8.3,,,"top-eco-26 with scan_out timed from reg_clk in shift: slack 96 of 96, exceptions 3 of 3, sdc, constrained, clocks, crossings, electrical pass"
 ci-15,5be4bd2,ime_top,ci,,,,,,,,"fresh clone, empty HOME, PATH of the system folders only, at the lowest priority beside the top's whole sign-off: 11 of 11 steps passed"
 ci-16,234abeb,ime_top,ci,,,,,,,,"fresh clone, empty HOME, PATH of the system folders only, nothing else running but a trial placement: 11 of 11 steps passed in about 22 minutes"
+top-eco-28,ee51347,ime_top,eco,,,,,,,,"M5 and M6 core straps at 2.7 um: overflow 4,007; run top10: ir 0.42% / 0.43%, slack -232.9 ps on station lane hops, electrical 65 pins"
+top-eco-29,468946c,ime_top,eco,,,,,,,,"M6 at 5.4 um: overflow 3,008; run top11: ir 0.34% / 0.37%, slack -106.7 ps on 299 ends (port feeds of channel 2)"
+top-eco-30,468946c+,ime_top,eco,,,,,,,,"M6 at 4.05 um in a second checkout: overflow 3,732; run B1: ir 0.34% / 0.40%, setup -0.5 ps, hold -1.0 ps, one slew pin 0.330 ns"
+top-eco-31,f6c7879-,ime_top,eco,,,,,,,,"make from the main checkout, base DEF identical to top-eco-30, second touch-up on the base constraints; run top12: hold -6.9 ps, 2 slew pins"
+top-eco-32,f6c7879-,ime_top,eco,,,,,,,,"three touch-ups on their own constraints; run top13: setup -3.3 ps, 6 slew pins on detoured new buffers"
+top-eco-33,f6c7879-,ime_top,eco,,,,,,,,"touch-ups without a wire length bound: first touch-up unchanged, stopped; its sign-off reports showed test_mode repeaters over the limit that the ECO read at 0.16 ns"
+top-eco-34,f6c7879-,ime_top,eco,,,,,,,,"touch-ups lift the case analysis and upsize drivers; run top14: setup -9.2 ps, one slew pin 0.442 ns"
+top-eco-35,f6c7879-,ime_top,eco,,,,,,,,"design repair kept off upsized nets, no cell moves; layout after two touch-ups timed clean; third touch-up: run top15 setup -23.9 ps, 4 slew pins"
+top-eco-36,f440719,ime_top,eco,43977,,0.0,,0.8,,,"touch-ups stop at the first clean layout; run top16: slack 96 of 96, electrical, crossings pass"
+top-signoff-9,f440719,ime_top,signoff,43977,,0.0,,0.8,,10089,"top-eco-36, whole run with --record: SIGNOFF FAIL, 25 pass; clocks (64.3 ps at TT) and levels (partition GDS written again) fail; mutants and drc open; ir 0.34% / 0.40%"
+ci-17,f440719,ime_top,ci,,,,,,,,"fresh clone, empty HOME, PATH of the system folders only, beside the top whole run at the lowest priority: 11 of 11 steps passed"
+signoff-12,1e88da0,ime_channel,signoff,,,17.9,,8.6,,,"final-12 on its GDS as built now: SIGNOFF PASS, 28 checks, figures equal to signoff-11"
+top-eco-37,a43a45d,ime_top,eco,44089,,0.0,,1.2,,,"touch-ups hold the clock nets cells; run C1: slack, electrical, clocks (54.0 ps), crossings pass; project flat timing fails (-23.3 ps setup, -0.1 ps hold); no whole run"
