@@ -168,11 +168,14 @@ TOP_RESULTS := $(call flow_results,ime_top)
 TOP_ECO_RESULTS := $(call flow_work,ime_top)/results/asap7/ime_top/eco
 eco_libs = $(call corner_libs,$(1)) $(abspath $(CHANNEL_ABSTRACT))/ime_channel_$(2).lib
 
+# the repair's constraints from one sign-off run's effective constraints of the functional mode
+eco_sdc = python3 scripts/eco_sdc.py $(1)/timing/func/SS/effective.sdc $(1)/timing/func/FF/effective.sdc
+
 $(TOP_ECO)/eco.sdc: $(TOP_RESULTS)/6_final.odb scripts/eco_sdc.py
 	rm -rf $(TOP_ECO)
 	mkdir -p $(TOP_ECO)
 	$(SIGNOFF) run signoff/ime_top.toml -D layout=base --only corners,parasitics,slack -j 4 --out $(TOP_ECO)/signoff > $(TOP_ECO)/signoff.log 2>&1 || true
-	python3 scripts/eco_sdc.py $(TOP_ECO)/signoff/timing/func/SS/effective.sdc $(TOP_ECO)/signoff/timing/func/FF/effective.sdc > $@.new
+	$(call eco_sdc,$(TOP_ECO)/signoff) > $@.new
 	mv $@.new $@
 
 .PHONY: eco-ime_top
@@ -195,7 +198,7 @@ eco_touch_up = test -f $(TOP_ECO)/clean || { \
 	( $(SIGNOFF) run signoff/ime_top.toml --only corners,parasitics -j 4 --out $(TOP_ECO)/$(1) > $(TOP_ECO)/$(1).log 2>&1 || true ) && \
 	test -f $(TOP_ECO)/$(1)/parasitics/SS.spef -a -f $(TOP_ECO)/$(1)/parasitics/FF.spef && \
 	{ python3 scripts/eco_clean.py $(TOP_ECO)/$(1) > $(TOP_ECO)/$(1).clean.txt && touch $(TOP_ECO)/clean || { test $$? -eq 1 && \
-	python3 scripts/eco_sdc.py $(TOP_ECO)/$(1)/timing/func/SS/effective.sdc $(TOP_ECO)/$(1)/timing/func/FF/effective.sdc > $(TOP_ECO)/$(1).sdc && \
+	$(call eco_sdc,$(TOP_ECO)/$(1)) > $(TOP_ECO)/$(1).sdc && \
 	mv $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO)/$(1).odb && \
 	rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb && \
 	$(call eco_run,$(1),$(1).sdc) RUN_LOG_NAME_STEM=eco_touch_up_$(1) ECO_INPUT_ODB=$(abspath $(TOP_ECO))/$(1).odb ECO_TOUCH_UP=1 \
