@@ -21,6 +21,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 set block [ord::get_db_block]
+set touch_up [info exists ::env(ECO_TOUCH_UP)]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
@@ -30,7 +31,7 @@ foreach inst [$block getInsts] {
 # which took it along M4 in jogs, and its nine sinks' slew rose from 45 to 64 ps at TT against sign-off's 60 ps
 # (run top-signoff-9)
 set held {}
-if { [info exists ::env(ECO_TOUCH_UP)] } {
+if { $touch_up } {
   foreach net [$block getNets] {
     if { [$net getSigType] != "CLOCK" } {
       continue
@@ -52,10 +53,9 @@ remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-M6
 global_route -start_incremental
 # the stations meet the west block's mean again on the extracted parasitics, before any repair reads their clocks
-# it counts in ps, as the tree step does. A second pass (ECO_TOUCH_UP) reads the parasitics of the first pass's
-# layout and only repairs what they still show, since the first pass sees its own new wires by estimate alone
+# it counts in ps, as the tree step does. A touch-up pass (ECO_TOUCH_UP) reads the parasitics of the layout before
+# it and only repairs what they still show, since the first pass sees its own new wires by estimate alone
 set ::balance_rerouted {}
-set touch_up [info exists ::env(ECO_TOUCH_UP)]
 if { !$touch_up } {
   set ::balance_on_estimates 0
   set_cmd_units -time ps
